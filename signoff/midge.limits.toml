@@ -81,3 +81,19 @@ min    = 200
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max    = 17
+
+# Outline at RTL freeze: 600 x 150 um on the bump grid
+[[goal]]
+figure = "die_area_um2"
+min    = 90000
+max    = 90000
+
+[[goal]]
+figure = "die_width_um"
+min    = 600
+max    = 600
+
+[[goal]]
+figure = "die_height_um"
+min    = 150
+max    = 150

@@ -30,3 +30,19 @@ min    = 25
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max    = 13
+
+# Outline at RTL freeze: 64.8 x 129.6 um, upright 1:2 at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 8398
+max    = 8399
+
+[[goal]]
+figure = "die_width_um"
+min    = 64.8
+max    = 64.8
+
+[[goal]]
+figure = "die_height_um"
+min    = 129.6
+max    = 129.6
