@@ -27,16 +27,30 @@ Ports, registers, packet formats and the behaviour seen at the ports are
 specified in the interface specification. This document specifies the
 function, the arithmetic and the implementation plan.
 
-The planned sizes are given in the following table. The tap count
-``NUM_TAPS`` (3 or 4) is set after the first synthesis.
+The tap count ``NUM_TAPS`` (3 or 4) was set to 3, its lower setting, after
+the first synthesis. The following table gives the cell counts of each
+level at that setting, after synthesis and as placed. The tile was
+synthesized flat with the speed-oriented mapping (``-noabc``, no adder map,
+LVT, RVT and SLVT cells). The placed counts are those of tile run 3 and top
+run 2 in the sign-off runs record, which also gives the top's synthesized
+count.
 
-=================  ==========  =======  ================  =================
-Level              Module      Copies   Planned cells     Locked ceiling
-=================  ==========  =======  ================  =================
-Lane tile          midge_lane  8        28,000            56,000
-Top, own logic     midge       1        12,000            24,000
-Whole block                             236,000
-=================  ==========  =======  ================  =================
+=================  ==========  =======  ============  ========  ==============
+Level              Module      Copies   Synthesized   Placed    Locked ceiling
+=================  ==========  =======  ============  ========  ==============
+Lane tile          midge_lane  8        37,255        37,063    56,000
+Top, own logic     midge       1        16,916        25,683    24,000
+Whole block                             314,956       322,187
+=================  ==========  =======  ============  ========  ==============
+
+The whole block counts eight tiles and the top's own cells. Of its placed
+cells, the sign-off of top run 2 counts 289,699 as logic cells over all
+levels (15,803 of the top's own and 34,237 in each tile).
+
+Both levels are larger than the estimates of 28,000 and 12,000 cells made
+before the first synthesis. In the tile, the speed-oriented mapping buffers
+and upsizes the 25 interpolator and FFE positions. In the top, about 3,500
+cells are inverters behind the QN outputs of its DFFHQNx1 flip-flops.
 
 2 Clocks, modes and resets
 ==========================
@@ -444,7 +458,14 @@ at 58% needs 8,393 um2, or 64.8 x 129.5 um at 1:2. The outline is set to
 (0.27 um), and the largest such 1:2 outline within the 65 x 130 um that the
 top allows. Its core leaves two rows at the south and north edges, because
 the signal pins on M5 there leave the outermost rails too few vias to the M5
-straps. The routed utilization is given in the README with its run.
+straps.
+
+The utilization of the tile, its cell area (fillers aside) over the core
+area, must lie within 1 point of 58% (57% to 59%). The outline was sized at
+58% and is fixed by the top floorplan. A utilization above 59% shows that
+timing repair has grown the tile, and one below 57% leaves the outline
+larger than needed in a block that places it eight times. The routed
+utilization is given in the README with its run.
 
 5.2 Top
 -------
@@ -489,17 +510,82 @@ cells at each level.
 --------------
 
 Bumps at 50 um pitch lie at x = 25 + 50i and y = 25 + 50j um (i = 0 to 11,
-j = 0 to 2), VDD where i + j is even. M1 and M2 carry the followpin rails,
-M5 and M6 the tile straps (M6 straps are the tile power pins), M7 the top
-straps, and M8 and M9 power only. The static drop limit of 3% per rail at
-1.25 times peak power is shared: 0.75% in the tile from its M6 pins and
-2.25% above them. Checked at peak power, these become 0.6% and 1.8%.
+j = 0 to 2), VDD where i + j is even, so the nets alternate along both rows
+and columns. M1 and M2 carry the followpin rails, M5 and M6 the tile straps
+(M6 straps are the tile power pins) and the straps of the top's strips and
+west column, M7 the top straps over the whole die, and M8 and M9 power only.
+The static drop limit of 3% per rail at 1.25 times peak power is shared:
+0.75% in the tile from its M6 pins and 2.25% above them. Checked at peak
+power, these become 0.6% and 1.8%.
 
 The drop along a tile's M6 straps between the top's M7 straps lies in
 neither level's share, because each level takes the tile pins as ideal.
 The joined top and tile grids are therefore also analysed together, fed from
 the bumps with each cell's own current at 1.25 times peak power, and held to
 3% per rail.
+
+The top grid is given in the following table. Each VSS stripe follows its
+VDD stripe at the spacing given, and positions are the centres of the VDD
+stripes.
+
+=====  ==========  ============  ==========  ================  ===========================
+Layer  Width (um)  Spacing (um)  Pitch (um)  VDD centre (um)   Extent
+=====  ==========  ============  ==========  ================  ===========================
+M1/M2  0.018       (rows)        0.54        followpin         rows of strips and column
+M5     0.12        0.072         5.4         x = 4.86 + 5.4k   rows of strips and column
+M6     0.288       0.096         5.4         y = 3.50 + 5.4k   rows of strips and column
+M7     0.544       2.156         5.4         x = 3.51 + 5.4k   die
+M8     1.8         1.2           6.0         y = 4.00 + 6k     die
+M9     1.5         1.0           5.0         x = 1.25 + 5k     die, cut under the pads
+=====  ==========  ============  ==========  ================  ===========================
+
+Each crossing of two stripes of one net carries the via array in the
+following table. The rails join M5 through single cuts stacked on every
+rail at every M5 strap, as in the tile.
+
+=================  ===================  =========
+Connection         Cuts per crossing    Cut pitch
+=================  ===================  =========
+M1 to M2           one row on the rail  0.036 um
+M2 to M5           1 V2, 1 V3, 2 V4     single
+M5 to M6           2 V5                 default
+M6 to M7           4 x 7 V6             0.078 um
+M7 to M8           23 x 7 V7            0.078 um
+M8 to M9           16 x 13 V8           0.114 um
+Tile M6 pin to M7  4 x 7 V6             0.078 um
+=================  ===================  =========
+
+M7 lands on the M6 straps of the strips and column and on the tile pins,
+and never on the rails, so no via stack from M2 to M7 blocks M3 to M6 in
+the strips. The M5 and M6 straps end with the rows. This leaves the 2.16 um
+bands between the strips and the tiles free for the routes to the tile pins
+on M5. The M6 pairs at y = 3.5 + 5.4k fall one in each strip and none in
+those bands. M7 keeps the 5.4 um pitch of the tile pins, and its two stripes
+take about 20 of the 84 M7 tracks in each 5.4 um.
+
+The deck limits M8 and M9 to 2 um in width and asks 1 um between edges
+longer than 1 um, which sets the M8 and M9 stripes. The M9 pitch of 5 um
+divides the bump pitch, so every 16 um pad covers the same pattern: three
+whole stripes of its own net (4.5 um of M9) and four of the other net within
+or touching its edge. Those four are cut by M9 blockages 9 um either side of
+the pad centre, and their ends stop 11 um from it, so each pad lies over M9
+of its own net only. The blockages stay in the database, since no signal is
+routed above M7. The V6 and V7 arrays at a pitch of 0.078 um leave 46 nm
+between 32 nm cuts (45 nm needed), and the V8 arrays at 0.114 um leave
+74 nm between 40 nm cuts (57 nm needed).
+
+At the 137 mW of the placed top with its eight tiles, each net carries
+196 mA, or 11 mA a bump. The early static drop of the placed grid variant,
+fed at the 16 um pads, is 4.98 mV (0.71%) on VDD and 4.58 mV (0.65%) on
+VSS, within the 1.8% share. Sign-off feeds each pad at the three stripes of
+its own net on the pad's centre row.
+
+The grid alone was checked with the flow's rule deck on the floorplan of the
+grid variant, streamed with the tile's own M5 and M6 and clipped to the west
+110 um of the die (two bump columns, the west column and the first tile). It
+breaks no width or spacing rule of M6 to M9 or V5 to V8. The markers left
+are those of the tile's own M5 and the via-width rules (V*.M*.AUX.2) that
+stock blocks also break.
 
 6 Test
 ======

@@ -120,7 +120,7 @@ if {$level eq "midge_lane"} {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set utilization [expr {100.0 * $cell_area / $core_area}]
-    result utilization [expr {abs($utilization - 58.0) <= 4.0}] [format "%.1f%% of the core, target 58%% within 4 points" $utilization]
+    result utilization [expr {abs($utilization - 58.0) <= 1.0}] [format "%.2f%% of the core, target 58%% within 1 point" $utilization]
 
     set wrong {}
     set adc {}

@@ -106,6 +106,9 @@ damage() {
 check lane_floorplan floorplan "$lane_gp" midge_lane flow/midge_lane/config.mk
 check lane_floorplan_damage damage "$lane_gp" "$out/lane_damaged.odb"
 expect_failure lane_floorplan_fault "FLOORPLAN FAIL" floorplan "$out/lane_damaged.odb" midge_lane flow/midge_lane/config.mk
+check lane_utilization_damage env DAMAGE=utilization CHECK_DB="$lane_gp" DAMAGED_DB="$out/lane_thinned.odb" \
+  openroad -no_init -no_splash -exit tests/faults/floorplan_damage.tcl
+expect_failure lane_utilization_fault "FAIL  utilization" floorplan "$out/lane_thinned.odb" midge_lane flow/midge_lane/config.mk
 
 # Threshold share and clock insertion, seen failing on a copy with half the
 # buffers and gates in SLVT (the placed tile has no tree, which fails too)

@@ -4,7 +4,9 @@
 
 # Deliberate test damage, so that the floorplan check is seen to fail. On the
 # top it widens one channel past 10 um and mirrors one tile. On the tile it
-# stretches the die to a 1:1.5 outline. Reads CHECK_DB, writes DAMAGED_DB.
+# stretches the die to a 1:1.5 outline, or with DAMAGE=utilization keeps the
+# outline and removes the tap cells, which takes the tile 1.5 points under
+# its utilization. Reads CHECK_DB, writes DAMAGED_DB.
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -24,7 +26,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-if {$tiles == 0} {
+if {$tiles == 0 && [info exists ::env(DAMAGE)] && $::env(DAMAGE) eq "utilization"} {
+    foreach inst [$block getInsts] {
+        if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+} elseif {$tiles == 0} {
     set die [$block getDieArea]
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + [$die dy] * 2 / 3}] [$die yMax]]
 }

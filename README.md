@@ -130,8 +130,6 @@ Each stands in `signoff/pending` with its figure:
 - `midge:clocks:port_skew/*`: 5 of 1,675 port registers (crossing/access_wdata in the west column) sit 83 to 91 ps from the mean arrival, against 47 ps.
 - `midge:electrical:slew/*`: 6 pins over 320 ps at SS, worst 410 ps at place3930/A.
 - `tile_utilization`: 58.9% of the core after routing (tile run 3) against 58%, in the largest outline the top allows; area-oriented synthesis is the next trial.
-- `tile_cells`: 37,255 cells after flat synthesis against the planned 28,000 (ceiling 56,000); the speed-oriented mapping buffers and upsizes the 25 interpolator and FFE positions.
-- `top_cells`: 16,916 cells of the top's own after synthesis against the planned 12,000 (ceiling 24,000); about 3,500 are inverters behind the QN outputs of DFFHQNx1.
 - `loop_stability`: at -100 ppm the timing loop locks only for a narrow set of CODE_LATENCY and CODE_STEP values with LMS running from reset (doc loop analysis, section 4).
 - `joined_ir`: the static IR run on the joined top and tile grids at 1.25 times peak (design review C2) has not been run.
 - `flat_timing`: flat timing of the routed block fails: setup -8.0 ps inside the tiles (the tile's open item), hold -35.5 ps at SS and -62.0 ps at FF at the top's scan inputs, and rst_core_n and rst_mgmt_n carry no input delay in the functional constraints.
