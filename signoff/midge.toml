@@ -99,50 +99,52 @@ reason = "read data, held while the acknowledge is high and taken once the synch
 # Power
 # ============================================================================
 
-# Bumps at x = 25 + 50i, y = 25 + 50j um, VDD where i + j is even. Each bump
-# feeds the M9 strap of its net under its 16 um pad, 1 to 7 um west (VDD) or
-# east (VSS) of its centre. Three points along the strap stand for each pad.
+# Bumps at x = 25 + 50i, y = 25 + 50j um, VDD where i + j is even. M9
+# stripes of 1.5 um carry VDD at x = 1.25 + 5k and VSS at 3.75 + 5k, and the
+# stripes of the other net are cut under each 16 um pad. Each pad is fed on
+# the three stripes of its own net that it covers, at the pad's centre row.
 [power]
 sources.VDD = [
-    ["M9", 21.0, 19.0], ["M9", 21.0, 25.0], ["M9", 21.0, 31.0],
-    ["M9", 21.0, 119.0], ["M9", 21.0, 125.0], ["M9", 21.0, 131.0],
-    ["M9", 71.0, 69.0], ["M9", 71.0, 75.0], ["M9", 71.0, 81.0],
-    ["M9", 121.0, 19.0], ["M9", 121.0, 25.0], ["M9", 121.0, 31.0],
-    ["M9", 121.0, 119.0], ["M9", 121.0, 125.0], ["M9", 121.0, 131.0],
-    ["M9", 171.0, 69.0], ["M9", 171.0, 75.0], ["M9", 171.0, 81.0],
-    ["M9", 221.0, 19.0], ["M9", 221.0, 25.0], ["M9", 221.0, 31.0],
-    ["M9", 221.0, 119.0], ["M9", 221.0, 125.0], ["M9", 221.0, 131.0],
-    ["M9", 271.0, 69.0], ["M9", 271.0, 75.0], ["M9", 271.0, 81.0],
-    ["M9", 321.0, 19.0], ["M9", 321.0, 25.0], ["M9", 321.0, 31.0],
-    ["M9", 321.0, 119.0], ["M9", 321.0, 125.0], ["M9", 321.0, 131.0],
-    ["M9", 371.0, 69.0], ["M9", 371.0, 75.0], ["M9", 371.0, 81.0],
-    ["M9", 421.0, 19.0], ["M9", 421.0, 25.0], ["M9", 421.0, 31.0],
-    ["M9", 421.0, 119.0], ["M9", 421.0, 125.0], ["M9", 421.0, 131.0],
-    ["M9", 471.0, 69.0], ["M9", 471.0, 75.0], ["M9", 471.0, 81.0],
-    ["M9", 521.0, 19.0], ["M9", 521.0, 25.0], ["M9", 521.0, 31.0],
-    ["M9", 521.0, 119.0], ["M9", 521.0, 125.0], ["M9", 521.0, 131.0],
-    ["M9", 571.0, 69.0], ["M9", 571.0, 75.0], ["M9", 571.0, 81.0],
+    ["M9", 21.25, 25.0], ["M9", 26.25, 25.0], ["M9", 31.25, 25.0],
+    ["M9", 21.25, 125.0], ["M9", 26.25, 125.0], ["M9", 31.25, 125.0],
+    ["M9", 71.25, 75.0], ["M9", 76.25, 75.0], ["M9", 81.25, 75.0],
+    ["M9", 121.25, 25.0], ["M9", 126.25, 25.0], ["M9", 131.25, 25.0],
+    ["M9", 121.25, 125.0], ["M9", 126.25, 125.0], ["M9", 131.25, 125.0],
+    ["M9", 171.25, 75.0], ["M9", 176.25, 75.0], ["M9", 181.25, 75.0],
+    ["M9", 221.25, 25.0], ["M9", 226.25, 25.0], ["M9", 231.25, 25.0],
+    ["M9", 221.25, 125.0], ["M9", 226.25, 125.0], ["M9", 231.25, 125.0],
+    ["M9", 271.25, 75.0], ["M9", 276.25, 75.0], ["M9", 281.25, 75.0],
+    ["M9", 321.25, 25.0], ["M9", 326.25, 25.0], ["M9", 331.25, 25.0],
+    ["M9", 321.25, 125.0], ["M9", 326.25, 125.0], ["M9", 331.25, 125.0],
+    ["M9", 371.25, 75.0], ["M9", 376.25, 75.0], ["M9", 381.25, 75.0],
+    ["M9", 421.25, 25.0], ["M9", 426.25, 25.0], ["M9", 431.25, 25.0],
+    ["M9", 421.25, 125.0], ["M9", 426.25, 125.0], ["M9", 431.25, 125.0],
+    ["M9", 471.25, 75.0], ["M9", 476.25, 75.0], ["M9", 481.25, 75.0],
+    ["M9", 521.25, 25.0], ["M9", 526.25, 25.0], ["M9", 531.25, 25.0],
+    ["M9", 521.25, 125.0], ["M9", 526.25, 125.0], ["M9", 531.25, 125.0],
+    ["M9", 571.25, 75.0], ["M9", 576.25, 75.0], ["M9", 581.25, 75.0],
 ]
 sources.VSS = [
-    ["M9", 29.0, 69.0], ["M9", 29.0, 75.0], ["M9", 29.0, 81.0],
-    ["M9", 79.0, 19.0], ["M9", 79.0, 25.0], ["M9", 79.0, 31.0],
-    ["M9", 79.0, 119.0], ["M9", 79.0, 125.0], ["M9", 79.0, 131.0],
-    ["M9", 129.0, 69.0], ["M9", 129.0, 75.0], ["M9", 129.0, 81.0],
-    ["M9", 179.0, 19.0], ["M9", 179.0, 25.0], ["M9", 179.0, 31.0],
-    ["M9", 179.0, 119.0], ["M9", 179.0, 125.0], ["M9", 179.0, 131.0],
-    ["M9", 229.0, 69.0], ["M9", 229.0, 75.0], ["M9", 229.0, 81.0],
-    ["M9", 279.0, 19.0], ["M9", 279.0, 25.0], ["M9", 279.0, 31.0],
-    ["M9", 279.0, 119.0], ["M9", 279.0, 125.0], ["M9", 279.0, 131.0],
-    ["M9", 329.0, 69.0], ["M9", 329.0, 75.0], ["M9", 329.0, 81.0],
-    ["M9", 379.0, 19.0], ["M9", 379.0, 25.0], ["M9", 379.0, 31.0],
-    ["M9", 379.0, 119.0], ["M9", 379.0, 125.0], ["M9", 379.0, 131.0],
-    ["M9", 429.0, 69.0], ["M9", 429.0, 75.0], ["M9", 429.0, 81.0],
-    ["M9", 479.0, 19.0], ["M9", 479.0, 25.0], ["M9", 479.0, 31.0],
-    ["M9", 479.0, 119.0], ["M9", 479.0, 125.0], ["M9", 479.0, 131.0],
-    ["M9", 529.0, 69.0], ["M9", 529.0, 75.0], ["M9", 529.0, 81.0],
-    ["M9", 579.0, 19.0], ["M9", 579.0, 25.0], ["M9", 579.0, 31.0],
-    ["M9", 579.0, 119.0], ["M9", 579.0, 125.0], ["M9", 579.0, 131.0],
+    ["M9", 18.75, 75.0], ["M9", 23.75, 75.0], ["M9", 28.75, 75.0],
+    ["M9", 68.75, 25.0], ["M9", 73.75, 25.0], ["M9", 78.75, 25.0],
+    ["M9", 68.75, 125.0], ["M9", 73.75, 125.0], ["M9", 78.75, 125.0],
+    ["M9", 118.75, 75.0], ["M9", 123.75, 75.0], ["M9", 128.75, 75.0],
+    ["M9", 168.75, 25.0], ["M9", 173.75, 25.0], ["M9", 178.75, 25.0],
+    ["M9", 168.75, 125.0], ["M9", 173.75, 125.0], ["M9", 178.75, 125.0],
+    ["M9", 218.75, 75.0], ["M9", 223.75, 75.0], ["M9", 228.75, 75.0],
+    ["M9", 268.75, 25.0], ["M9", 273.75, 25.0], ["M9", 278.75, 25.0],
+    ["M9", 268.75, 125.0], ["M9", 273.75, 125.0], ["M9", 278.75, 125.0],
+    ["M9", 318.75, 75.0], ["M9", 323.75, 75.0], ["M9", 328.75, 75.0],
+    ["M9", 368.75, 25.0], ["M9", 373.75, 25.0], ["M9", 378.75, 25.0],
+    ["M9", 368.75, 125.0], ["M9", 373.75, 125.0], ["M9", 378.75, 125.0],
+    ["M9", 418.75, 75.0], ["M9", 423.75, 75.0], ["M9", 428.75, 75.0],
+    ["M9", 468.75, 25.0], ["M9", 473.75, 25.0], ["M9", 478.75, 25.0],
+    ["M9", 468.75, 125.0], ["M9", 473.75, 125.0], ["M9", 478.75, 125.0],
+    ["M9", 518.75, 75.0], ["M9", 523.75, 75.0], ["M9", 528.75, 75.0],
+    ["M9", 568.75, 25.0], ["M9", 573.75, 25.0], ["M9", 578.75, 25.0],
+    ["M9", 568.75, 125.0], ["M9", 573.75, 125.0], ["M9", 578.75, 125.0],
 ]
+
 
 # ============================================================================
 # Coverage
