@@ -91,6 +91,16 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
 set_max_delay 940.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_mgmt_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_mgmt_n}]
 
+# Each reset takes an input delay of zero against its own domain's clock, so
+# that the timer places the pin in that domain. An asynchronous reset has no
+# place in the period and is given no outside budget. The delay counts from
+# the mean clock arrival at the registers, so the bound above holds that
+# latency and the path from the pin to its synchronizer together.
+set_input_delay {*}$core -max 0.0 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$mgmt -max 0.0 [get_ports rst_mgmt_n]
+set_input_delay {*}$mgmt -min 0.0 [get_ports rst_mgmt_n]
+
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
