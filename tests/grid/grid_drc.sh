@@ -6,13 +6,14 @@
 # Streams the floorplan with the cell and tile GDS merged, keeps the metal
 # and via layers (of the tile only its own M5, V5 and M6), clips the layout
 # to the window in um if one is given, runs the flow's ASAP7 KLayout deck on
-# it and counts the markers of each rule.
+# it and counts the markers of each rule. GRID_TILE_VIEWS and GRID_LYT name
+# the tile views and the flow's layer file of the variant.
 set -euo pipefail
 
 db=$(realpath "$1")
 out=$2
 window=${3:+$3 $4 $5 $6}
-views=build/midge_lane/views_r3
+views=${GRID_TILE_VIEWS:-build/midge_lane/views}
 platform=$FLOW_HOME/platforms/asap7
 mkdir -p "$out"
 out=$(realpath "$out")
@@ -25,7 +26,7 @@ TCL
 openroad -no_init -no_splash -exit "$out/write_def.tcl" > "$out/write_def.log" 2>&1
 
 # Stream with the cells and tiles merged
-tech=build/midge/objects/asap7/midge/grid/klayout.lyt
+tech=${GRID_LYT:-build/midge/objects/asap7/midge/base/klayout.lyt}
 klayout -zz -rd design_name=midge -rd in_def="$out/grid.def" \
     -rd in_files="$(ls $platform/gds/asap7sc7p5t_28_*.gds | tr '\n' ' ') $views/midge_lane.gds" \
     -rd seal_file="" -rd out_file="$out/grid.gds" -rd tech_file="$tech" -rd layer_map="" \
