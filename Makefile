@@ -74,7 +74,7 @@ LANE_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   $(if $(LANE_PARAMS),VERILOG_TOP_PARAMS="$(LANE_PARAMS)")
 
 .PHONY: synth floorplan place cts route gds views ci-place
-.PHONY: lane-synth lane-floorplan lane-gplace lane-place lane-cts lane-route lane-gds
+.PHONY: lane-synth lane-floorplan lane-gplace lane-place lane-cts lane-grt lane-route lane-gds
 .PHONY: lane-views lane-check lane-early lane-timing lane-picture
 
 synth:     lane-synth
@@ -108,9 +108,15 @@ lane-cts: $(LANE_STAMPS)/cts
 $(LANE_STAMPS)/cts: $(LANE_STAMPS)/place FORCE
 	$(call stage,LANE,cts,place,Clock tree,flow/midge_lane/cts.tcl flow/midge_lane/cts_repair.tcl flow/midge_lane/flow.sdc flow/midge_lane/func.sdc,do-cts)
 
+lane-grt: $(LANE_STAMPS)/grt
+$(LANE_STAMPS)/grt: $(LANE_STAMPS)/cts FORCE
+	$(call stage,LANE,grt,cts,Routing,,do-5_1_grt)
+
+# Detailed route, repair with routed parasitics and incremental route
 lane-route: $(LANE_STAMPS)/route
-$(LANE_STAMPS)/route: $(LANE_STAMPS)/cts FORCE
-	$(call stage,LANE,route,cts,Routing,,do-route)
+$(LANE_STAMPS)/route: $(LANE_STAMPS)/grt FORCE
+	$(call stage,LANE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge_lane/flow.sdc flow/midge_lane/func.sdc,run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_route.sdc)
+	@grep -E "^ECO" $(LANE_LOGS)/5_2_route.log
 
 lane-gds: $(LANE_STAMPS)/gds
 $(LANE_STAMPS)/gds: $(LANE_STAMPS)/route FORCE
@@ -176,4 +182,6 @@ lane-picture:
 
 -include flow/midge/top.mk
 
+-include flow/joined_ir.mk
+-include flow/release.mk
 -include ci.mk

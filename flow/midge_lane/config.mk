@@ -5,6 +5,21 @@
 # ORFS runs from the project root, so paths here count from there.
 
 # ============================================================================
+# Routed repair
+# ============================================================================
+
+# Repair on the routed tile with extracted parasitics (flow/common/route_eco.tcl).
+# The hold margin covers the 4 to 6 ps by which hold inside a block reads
+# worse in flat timing than alone. The slew margin covers the nets that the
+# ECO routes again after repairing them on estimated wires.
+export ECO_SDC          = flow/midge_lane/flow.sdc
+export ECO_SLEW_MARGIN  = 5
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 10
+export ECO_MAX_FANOUT   = 64
+export ECO_ROUNDS       = 3
+
+# ============================================================================
 # Design
 # ============================================================================
 
