@@ -90,13 +90,17 @@ export POST_CTS_TCL           = flow/midge/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # ============================================================================
-# Routing
+# Routed repair
 # ============================================================================
 
-# The first detailed route reached 21 violations at its eighth pass and then
-# grew past 26 GB in the stubborn-tile passes without removing any, so it
-# stops after the sixth. The markers left are listed with the sign-off run.
-export DETAILED_ROUTE_END_ITERATION = 6
+# Repair on the routed top with extracted parasitics (flow/common/route_eco.tcl),
+# with the tile's own margins.
+export ECO_SDC          = flow/midge/flow.sdc
+export ECO_SLEW_MARGIN  = 5
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 10
+export ECO_MAX_FANOUT   = 64
+export ECO_ROUNDS       = 3
 
 # ============================================================================
 # Finishing

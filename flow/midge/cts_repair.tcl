@@ -33,33 +33,51 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins] / 1.05}]
 }
 
-# Clock pins of one strip, by nearest tile and by x within it
-proc strip_groups {names parts} {
+# Clock pins of one strip by nearest tile, each lane's in order of x
+proc strip_groups {names} {
     set groups [dict create]
     foreach name $names {
-        set x [ord::dbu_to_microns [lindex [[[ord::get_db_block] findInst $name] getLocation] 0]]
+        set location [[[ord::get_db_block] findInst $name] getLocation]
+        set x [ord::dbu_to_microns [lindex $location 0]]
+        set y [ord::dbu_to_microns [lindex $location 1]]
         set nearest 0
         for {set lane 1} {$lane < 8} {incr lane} {
             if {abs($x - [tile_clock_x $lane]) < abs($x - [tile_clock_x $nearest])} {
                 set nearest $lane
             }
         }
-        set part [expr {int(floor(($x - [tile_clock_x $nearest] + 34.56) / (69.12 / $parts)))}]
-        set part [expr {max(0, min($parts - 1, $part))}]
-        dict lappend groups "$nearest $part" [get_pins $name/CLK]
+        dict lappend groups $nearest [list $x $y $name]
+    }
+    dict for {lane pins} $groups {
+        dict set groups $lane [lsort -real -index 0 $pins]
     }
     return $groups
 }
 
-# Leaves of one lane on a strip, each at the middle of its share of the lane
-proc strip_leaves {strip lane groups parts y} {
+# Leaves of one lane on a strip. Each drives at most leaf_size registers and
+# sits at their centre. Two leaves a lane drove up to 131 registers over
+# 40 um, with 287 ps of slew at the far pins and 95 ps of wire delay.
+set ::leaf_size 20
+proc strip_leaves {strip lane groups} {
     set leaves {}
-    for {set part 0} {$part < $parts} {incr part} {
-        if {![dict exists $groups "$lane $part"]} {
-            continue
+    if {![dict exists $groups $lane]} {
+        return $leaves
+    }
+    set pins  [dict get $groups $lane]
+    set count [expr {int(ceil([llength $pins] / double($::leaf_size)))}]
+    set size  [expr {int(ceil([llength $pins] / double($count)))}]
+    for {set part 0} {$part < $count} {incr part} {
+        set chunk [lrange $pins [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        set x 0.0
+        set y 0.0
+        set loads {}
+        foreach pin $chunk {
+            lassign $pin px py name
+            set x [expr {$x + $px / [llength $chunk]}]
+            set y [expr {$y + $py / [llength $chunk]}]
+            lappend loads [get_pins $name/CLK]
         }
-        set x [expr {[tile_clock_x $lane] - 34.56 + (69.12 / $parts) * ($part + 0.5)}]
-        insert_buffer -net clk_core -load_pins [dict get $groups "$lane $part"] -buffer_cell BUFx12f_ASAP7_75t_L \
+        insert_buffer -net clk_core -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
             -location [list $x $y] -buffer_name ${strip}_clock_${lane}_${part}_ -net_name ${strip}_clock_${lane}_$part
         lappend leaves [get_pins ${strip}_clock_${lane}_${part}_*/A]
     }
@@ -98,10 +116,10 @@ set port_x   [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) /
 # ----------------------------------------------------------------------------
 # One tap under each tile pin drives the pin and, behind a delay chain that
 # stands for the tile's own latency, the leaves of the lane's south registers.
-set south_groups [strip_groups $::south_clock_pins 2]
+set south_groups [strip_groups $::south_clock_pins]
 set taps [dict create]
 for {set lane 0} {$lane < 8} {incr lane} {
-    set leaves [strip_leaves south $lane $south_groups 2 $south_y]
+    set leaves [strip_leaves south $lane $south_groups]
     insert_buffer -net clk_core -load_pins $leaves -buffer_cell BUFx8_ASAP7_75t_L \
         -location [list [tile_clock_x $lane] $south_y] -buffer_name south_delay_${lane}_0_
     insert_buffer -net clk_core -load_pins [list [get_pins "lane\[$lane\].tile/clk_core"] [get_pins south_delay_${lane}_0_*/A]] \
@@ -114,11 +132,11 @@ set south_input [trunk south $taps $south_y]
 # ----------------------------------------------------------------------------
 # North trunk
 # ----------------------------------------------------------------------------
-# Four leaves a lane, fed over the tiles from a riser beside the clock pin
-set north_groups [strip_groups $::north_clock_pins 4]
+# Fed over the tiles from a riser beside the clock pin
+set north_groups [strip_groups $::north_clock_pins]
 set lanes [dict create]
 for {set lane 0} {$lane < 8} {incr lane} {
-    set leaves [strip_leaves north $lane $north_groups 4 $north_y]
+    set leaves [strip_leaves north $lane $north_groups]
     insert_buffer -net clk_core -load_pins $leaves -buffer_cell BUFx12f_ASAP7_75t_L \
         -location [list [tile_clock_x $lane] $north_y] -buffer_name north_clock_lane_${lane}_
     dict set lanes $lane [get_pins north_clock_lane_${lane}_*/A]

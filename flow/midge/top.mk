@@ -35,7 +35,7 @@ MIDGE_ORFS     = taskset -c $(MIDGE_CPUS) $(MAKE) --no-print-directory -f $(FLOW
                    MIDGE_TILE_VIEWS=$(MIDGE_TILE_VIEWS)
 MIDGE_OPENROAD = taskset -c $(MIDGE_CPUS) $(OPENROAD) -no_init -no_splash -threads $(MIDGE_CORES)
 
-.PHONY: midge-synth midge-floorplan midge-gplace midge-place midge-cts midge-route midge-gds
+.PHONY: midge-synth midge-floorplan midge-gplace midge-place midge-cts midge-grt midge-route midge-gds
 .PHONY: midge-views midge-check midge-early midge-timing midge-ir midge-picture
 
 # ============================================================================
@@ -67,9 +67,15 @@ $(MIDGE_STAMPS)/cts: $(MIDGE_STAMPS)/place FORCE
 	$(call stage,MIDGE,cts,place,Clock tree,flow/midge/cts.tcl flow/midge/cts_repair.tcl flow/midge/flow.sdc flow/midge/func.sdc,do-cts)
 	@ln -sf $(abspath $(MIDGE_RESULTS))/4_cts.odb $(MIDGE_WORK)/$(MIDGE_VARIANT).cts.odb
 
+midge-grt: $(MIDGE_STAMPS)/grt
+$(MIDGE_STAMPS)/grt: $(MIDGE_STAMPS)/cts FORCE
+	$(call stage,MIDGE,grt,cts,Routing,,do-5_1_grt)
+
+# Detailed route, repair with routed parasitics and incremental route
 midge-route: $(MIDGE_STAMPS)/route
-$(MIDGE_STAMPS)/route: $(MIDGE_STAMPS)/cts FORCE
-	$(call stage,MIDGE,route,cts,Routing,,do-route)
+$(MIDGE_STAMPS)/route: $(MIDGE_STAMPS)/grt FORCE
+	$(call stage,MIDGE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge/flow.sdc flow/midge/func.sdc,run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_route.sdc)
+	@grep -E "^ECO" $(MIDGE_LOGS)/5_2_route.log
 
 midge-gds: $(MIDGE_STAMPS)/gds
 $(MIDGE_STAMPS)/gds: $(MIDGE_STAMPS)/route FORCE
