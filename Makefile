@@ -115,7 +115,7 @@ $(LANE_STAMPS)/grt: $(LANE_STAMPS)/cts FORCE
 # Detailed route, repair with routed parasitics and incremental route
 lane-route: $(LANE_STAMPS)/route
 $(LANE_STAMPS)/route: $(LANE_STAMPS)/grt FORCE
-	$(call stage,LANE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge_lane/flow.sdc flow/midge_lane/func.sdc,run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_route.sdc)
+	$(call stage,LANE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge_lane/flow.sdc flow/midge_lane/func.sdc,run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -E "^ECO" $(LANE_LOGS)/5_2_route.log
 
 lane-gds: $(LANE_STAMPS)/gds

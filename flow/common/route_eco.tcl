@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Run by the project Makefile through the flow's run target, in the level's
-# results folder, after global routing. Settings from the level's config.mk:
+# results folder, after global routing. Writes 5_2_route.odb, on which the
+# flow then places the fillers. Settings from the level's config.mk:
 #
 #   ECO_SDC           flow constraints, read again with the tree built
 #   ECO_SLEW_MARGIN   percent below the Liberty slew limit that repair keeps
@@ -29,7 +30,6 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
 
 proc eco_setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -54,10 +54,20 @@ proc eco_route {tag} {
     return $violations
 }
 
+# Extraction runs in a session of its own on the database just written,
+# since extract_parasitics drops the router's patches from the wires of the
+# session that runs it.
 proc eco_extract {tag} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/5_route_$tag.spef
-    write_spef $spef
+    set script $::env(OBJECTS_DIR)/extract_$tag.tcl
+    set file [open $script w]
+    puts $file "read_db $::env(RESULTS_DIR)/5_2_route.odb"
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $file "write_spef $spef"
+    close $file
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
+        >& $::env(LOG_DIR)/5_2_extract_$tag.log
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -78,6 +88,7 @@ proc eco_report {tag} {
 # ----------------------------------------------------------------------------
 
 set violations [eco_route first]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 eco_extract first
 
 # ----------------------------------------------------------------------------
@@ -137,22 +148,17 @@ for {set round 1} {$round <= [eco_setting ECO_ROUNDS]} {incr round} {
     puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed new or resized"
 
     set violations [eco_route "round_$round"]
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
     eco_extract "round_$round"
 }
 
 # ----------------------------------------------------------------------------
-# Fillers and the final figures
+# Final figures
 # ----------------------------------------------------------------------------
+# Fillers follow in the flow's own step, on the database written above.
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-eco_extract final
 eco_report final
 report_clock_latency -include_internal_latency
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 if {$violations > 0} {
     puts "ERROR: the route left $violations violations"

@@ -74,7 +74,7 @@ $(MIDGE_STAMPS)/grt: $(MIDGE_STAMPS)/cts FORCE
 # Detailed route, repair with routed parasitics and incremental route
 midge-route: $(MIDGE_STAMPS)/route
 $(MIDGE_STAMPS)/route: $(MIDGE_STAMPS)/grt FORCE
-	$(call stage,MIDGE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge/flow.sdc flow/midge/func.sdc,run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_route.sdc)
+	$(call stage,MIDGE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge/flow.sdc flow/midge/func.sdc,run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -E "^ECO" $(MIDGE_LOGS)/5_2_route.log
 
 midge-gds: $(MIDGE_STAMPS)/gds
