@@ -19,3 +19,5 @@ midge_lane_route2,midge_lane,gds,0.007,0.000,0.008,0.000,0,4869.7,"M5 at 5.4 um;
 midge_lane_route3,midge_lane,gds,-0.008,-0.008,0.008,0.000,0,4864.0,"core two rows in, 10% slew margin; sign-off OPEN: setup -8.0 ps one endpoint, slew 46 pins at FF up to 356 ps; ir passes"
 midge_route1,midge,route (stopped),,,,0.000,21,,"stubborn-tile pass stopped at 26 GB with 21 violations after eight passes"
 midge_route2,midge,gds,0.089,0.000,,0.000,22,,"strip trunks; detailed route ended after six passes with 22 violations; flow report 235 hold misses"
+midge_lane_route4,midge_lane,gds,0.009,0.000,0.008,0.000,0,4870.1,"fanout trees at placement (limit 64, 40 buffers); routed repair script, no round needed; sign-off FAIL: router patches dropped by extraction in the route session (routing, drc, lvs)"
+midge_lane_route5,midge_lane,gds,0.009,0.000,0.008,0.000,0,4870.1,"extraction in its own session; same wires and views as run 4; sign-off PASS, 28 passed; utilization 58.98%"

@@ -16,15 +16,15 @@ midge,timed_endpoints,20050
 midge,wire_length_um,176932
 midge_lane,bench_loop_latency_cycles,11
 midge_lane,bench_symbols_per_cycle,25
-midge_lane,cell_area_um2,4863.98
+midge_lane,cell_area_um2,4870.06
 midge_lane,core_area_um2,8328.1
 midge_lane,die_area_um2,8398.08
 midge_lane,excepted_endpoints,0
 midge_lane,exceptions,2
-midge_lane,hold_slack_ns,0.008337
+midge_lane,hold_slack_ns,0.007856
 midge_lane,period_ns,0.94118
-midge_lane,power_mw,18.7056
-midge_lane,setup_slack_ns,-0.007994
+midge_lane,power_mw,18.6682
+midge_lane,setup_slack_ns,0.008942
 midge_lane,synth_cells,37255
 midge_lane,timed_endpoints,11512
-midge_lane,wire_length_um,146483
+midge_lane,wire_length_um,146407

@@ -73,3 +73,25 @@ what   = "unread_input"
 names  = ["csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]",
           "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]"]
 reason = "no lane register field is wider than six bits, so the tile keeps only csr_wdata[5:0] of the shared 16-bit write bus"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed abstract and timing views, copied by make views-commit, are
+# the ones that make lane-views writes from the routed tile.
+[[rebuilt]]
+committed = "views/midge_lane/midge_lane.lef"
+built     = "build/midge_lane/views/midge_lane.lef"
+
+[[rebuilt]]
+committed = "views/midge_lane/midge_lane_slow.lib"
+built     = "build/midge_lane/views/midge_lane_slow.lib"
+
+[[rebuilt]]
+committed = "views/midge_lane/midge_lane_typical.lib"
+built     = "build/midge_lane/views/midge_lane_typical.lib"
+
+[[rebuilt]]
+committed = "views/midge_lane/midge_lane_fast.lib"
+built     = "build/midge_lane/views/midge_lane_fast.lib"
