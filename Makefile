@@ -173,7 +173,7 @@ lane-early: lane-place
 	signoff run signoff/midge_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/midge_lane.early
 
 lane-picture:
-	PICTURE_DB=$(LANE_TIMED) PICTURE_UNITS="interp. ffe. slicer. ted. loop. lms. regs." PICTURE=$(LANE_REPORTS)/$(notdir $(basename $(LANE_TIMED))).png \
+	PICTURE_DB=$(LANE_TIMED) PICTURE_UNITS="interp. ffe. slicer. ted. loop. lms. regs." PICTURE=$(LANE_REPORTS)/$(notdir $(basename $(LANE_TIMED))).png PICTURE_WIDTH=640 \
 	QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -no_init -no_splash -gui flow/common/picture.tcl < /dev/null
 
 # ============================================================================

@@ -2,17 +2,25 @@
 # picture.tcl  Layout picture of a database
 # ============================================================================
 
-# Reads PICTURE_DB, PICTURE_UNITS and PICTURE.
+# Reads PICTURE_DB, PICTURE_UNITS, PICTURE and PICTURE_WIDTH (pixels).
 read_db $::env(PICTURE_DB)
 
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
+
+# Supply straps and the clock tree's wires; other signal wires hidden
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Nets/Clock" visible true
+
+# The M1 and M2 rails of every row would cover the cells
+foreach layer {M1 V1 M2} {
+    gui::set_display_controls "Layers/$layer" visible false
+}
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
@@ -27,7 +35,7 @@ foreach unit $::env(PICTURE_UNITS) {
 # Without -area the picture comes out empty in an offscreen session
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -width 240 $::env(PICTURE)
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE)
 
 # The script runs inside the GUI's event loop, which -exit would cut short
 exit
