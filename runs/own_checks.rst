@@ -6,9 +6,10 @@
 Own checks on the routed levels
 =====================================
 
-These checks cover what the sign-off command does not measure. Each ran on
-tile run 3 and top run 2 (runs table). Section 2 lists the damaged inputs on
-which they were seen to fail.
+These checks cover what the sign-off command does not measure. The tile
+column is tile run 5, run with ``make signoff-checks``; the top column is
+top run 2 (runs table). Section 2 lists the damaged inputs on which they
+were seen to fail.
 
 1 Results
 =========
@@ -16,21 +17,23 @@ which they were seen to fail.
 The table gives each check's result on each level.
 
 ===============================  ==========================================  ==========================================
-Check                            Tile (run 3)                                Top (run 2)
+Check                            Tile (run 5)                                Top (run 2)
 ===============================  ==========================================  ==========================================
 Scan shift, tests/scan           PASS: 4 chains of 707 flops, inverting,     PASS: 37 chains, 26,685 scan flops (tiles
                                  2,828 of 2,828 flops, 964 bits a chain      included), longest 974, chain 36 on
                                                                              clk_mgmt
 Floorplan, check_floorplan.tcl   PASS: 64.8 x 129.6 um, 1:2, utilization     PASS: 600 x 150 um, 8 tiles R0 fixed,
-                                 58.9% of the core, pin sides and order      channels 4.32 um, 18 + 18 bumps fed
-SLVT and insertion,              PASS: SLVT 13.1% of 37,063 cells;           PASS: SLVT 9.7% of 25,683 cells; 393 to
+                                 58.98% of the core (58% within 1 point),    channels 4.32 um, 18 + 18 bumps fed
+                                 pin sides and order
+SLVT and insertion,              PASS: SLVT 13.1% of 37,108 cells;           PASS: SLVT 9.7% of 25,683 cells; 393 to
 check_clocks.tcl                 236 to 267 ps at SS (SPEF)                  512 ps from clk_core to every register,
                                                                              tiles' registers by their view
-Flat timing, tests/flat_timing   FAIL: func SS setup -8.0 ps (the open       FAIL: see below
-                                 sign-off item); FF and shift pass
-IR maps at 1.25 x peak,          PASS: VDD 0.397%, VSS 0.361% against        PASS: VDD 1.228%, VSS 1.175% against
+Flat timing, tests/flat_timing   not run on run 5 (run 3: FAIL on the        FAIL: see below
+                                 -8.0 ps setup item that run 5 closes)
+IR maps at 1.25 x peak,          PASS: VDD 0.400%, VSS 0.373% against        PASS: VDD 1.228%, VSS 1.175% against
 tests/ir/ir_map.py               0.75%                                       2.25%; both levels 1.625% and 1.536%
-Four-state reset, tests/         PASS in CI on the RTL                       PASS in CI on the RTL
+Four-state reset, tests/         PASS on the RTL, control outputs known      PASS in CI on the RTL
+                                 200 cycles after reset
 fourstate
 ===============================  ==========================================  ==========================================
 
@@ -58,7 +61,8 @@ Scan shift                    scan enable of one stage cut: ``SCAN FAIL``, 476 o
                               bits differ on chain 1 (also in CI); a link tied low and
                               two stages swapped fail too
 Floorplan                     die stretched to 1:1.5, a tile mirrored and moved: fails
-                              (in CI)
+                              (in CI); tap cells removed, utilization 56.50%: ``FAIL
+                              utilization`` (in CI)
 SLVT and insertion            half the LVT and RVT gates swapped to SLVT: ``FAIL
                               slvt_share 56.7%`` (in CI)
 Flat timing                   the tile SPEF without its clock net: fails on annotation;
@@ -69,8 +73,8 @@ IR maps                       a voltage file with an unparsed line: ``IR FAIL``
 3 Not run
 =========
 
-The joined-grid drop (design review C2), with the top's and the tiles'
-cells in one analysis, was not run.
+The joined-grid drop (design review C2) has its own record; it ran on top
+run 2 with tile run 3, on the old grid.
 
 The IR maps are committed as pictures (``midge_lane_ir_vdd.png``,
 ``midge_lane_ir_vss.png``, ``midge_ir_vdd.png``, ``midge_ir_vss.png``), each
