@@ -154,3 +154,25 @@ sources.VSS = [
 module = "midge_lane"
 text   = ["err_data <= error_fits ? first_error[7:0] : error_clipped;"]
 reason = "with a 6-bit slicer level and an 8-bit sample the slicer error always lies in -128 to 127, so the clipped value is never chosen"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed abstract and timing views, copied by make views-commit, are
+# the ones that make midge-views writes from the routed top.
+[[rebuilt]]
+committed = "views/midge/midge.lef"
+built     = "build/midge/views/midge.lef"
+
+[[rebuilt]]
+committed = "views/midge/midge_slow.lib"
+built     = "build/midge/views/midge_slow.lib"
+
+[[rebuilt]]
+committed = "views/midge/midge_typical.lib"
+built     = "build/midge/views/midge_typical.lib"
+
+[[rebuilt]]
+committed = "views/midge/midge_fast.lib"
+built     = "build/midge/views/midge_fast.lib"

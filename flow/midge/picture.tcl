@@ -4,12 +4,18 @@
 
 # Reads PICTURE_DB and writes PICTURE. Standard cells show only at about
 # 0.1 um a pixel, so the whole die is drawn at that scale and the make
-# target scales the picture down. The supply nets are hidden, since M7 to M9
-# straps would cover the strips.
+# target scales the picture down. The grid shows up to M7; the M8 and M9
+# straps would cover the whole die. Of the signal wires only the clock
+# tree's are drawn.
 read_db $::env(PICTURE_DB)
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Nets/Clock" visible true
+foreach layer {M1 V1 M2 V7 M8 V8 M9 V9} {
+    gui::set_display_controls "Layers/$layer" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 
