@@ -102,3 +102,37 @@ Mutants                      29 of 30, 20 of 20
   hold repair at the fast corner with routed parasitics.
 - The tile's setup and slew misses need an ECO on the routed tile, which
   repairs with routed parasitics.
+
+4 Tile run 5 and top run 3
+==========================
+
+Both levels passed a whole run after the fixes of this record's section 3
+(tile fanout trees and routed repair; top grid, strip leaves, routed
+repair and one set of tile views).
+
+.. code-block:: text
+
+   signoff run signoff/midge_lane.toml -j 6 --record --out build/signoff/midge_lane
+   SIGNOFF PASS midge_lane: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   signoff run signoff/midge.toml -j 11 --record --out build/signoff/midge
+   SIGNOFF PASS midge: 30 passed; not applicable: frozen, antenna, faults, record
+
+===========================  ===================  ===================
+Figure                       Tile run 5           Top run 3
+===========================  ===================  ===================
+Placed cells                 37,108               25,873
+Cell area                    4,870 um2            3,365 um2
+Setup, hold slack            +8.9 ps, +7.9 ps     +76.8 ps, +9.7 ps
+Clock latency, skew          236 ps, 28 ps        383 ps, 95 ps
+Port skew                    within limit         21.2 ps (limit 47)
+Clock pin slew at TT         within limit         33.4 ps (limit 60)
+Static drop at peak          0.32%                1.07%
+Power at the workload        18.7 mW              164.0 mW
+Router violations            0                    0
+Rule deck                    passed               passed (217,065 markers in
+                                                  rules that stock blocks break)
+Committed views              rebuilt, 4 of 4      rebuilt, 4 of 4
+===========================  ===================  ===================
+
+The top's run read the tile through its committed views and checked that
+the tile had passed at its own level on the same GDS (levels, 1 of 1).

@@ -12,12 +12,13 @@ mean-square-error monitor per lane and registers the lane buses.
 
 ![Routed top, eight tiles along the south edge](runs/midge_route.png)
 
-The design is **not signed off**. The lane tile signs off: its whole
-sign-off run (tile run 5) ends SIGNOFF PASS in both modes at every corner.
-The top has been rebuilt on the redesigned grid and the tile's final views
-(top run 3); its last whole sign-off run is that of top run 2, which ended
-SIGNOFF FAIL, so its items stay in `signoff/pending` with their figures
-until top run 3 has been through sign-off. The runs are recorded in
+Both levels are signed off by the sign-off command. The lane tile's whole
+run (tile run 5) ends SIGNOFF PASS with 28 passed, and the top's (top run
+3, built by make on the final tile views) ends SIGNOFF PASS with 30 passed,
+both in the func and shift modes at every corner. The project's own flat
+timing of the whole block still fails by 12.2 ps on one functional scan-in
+path, and a few items stay open; they are listed below and in
+`signoff/pending`. Release 1.0 has not been made. The runs are recorded in
 `runs/`.
 
 ## RTL freeze
@@ -35,8 +36,8 @@ RTL change needs a reason from a report, a review or a failing test.
 
 The table compares the specification's targets with the latest figures.
 Each figure names the run behind it (records in `runs/`). "Tile run 5" is
-the fifth routed tile and its sign-off run; "top run 2" is the routed top
-of the last whole top sign-off run.
+the fifth routed tile and its sign-off run; "top run 3" is the third routed
+top and its sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,19 +45,21 @@ of the last whole top sign-off run.
 | Top throughput | 200 symbols per cycle | 200.00 | top bench `+test=workload` |
 | Timing loop, tile pins | at most 13 cycles | 11 | tile bench `+test=latency` |
 | Timing loop, top pins | at most 17 cycles | 13 | top bench `+test=latency` |
-| Coverage, lines and branches | at least 90% | tile 99.0% and 98.5%, top 100% and 100% | sign-off coverage, tile run 5, top run 2 |
+| Coverage, lines and branches | at least 90% | tile 99.0% and 98.5%, top 100% and 100% | sign-off coverage, tile run 5, top run 3 |
 | Mutants | 26 of 30, 14 of 20 | tile 29/30, 20/20; top 29/30, 20/20 | sign-off mutants |
 | Tile cells | ceiling 56,000 | 37,255 (synthesis) | sign-off size, tile run 5 |
-| Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 25,683 placed | sign-off size, top run 2 |
+| Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 25,873 placed | sign-off size, top run 3 |
 | Tile setup and hold, SS and FF | 0 ps | setup +8.9 ps, hold +7.9 ps | sign-off slack, tile run 5 |
-| Top setup and hold | 0 ps | setup +110.0 ps; hold -62.0 ps at FF (160 endpoints) | sign-off slack, top run 2 |
+| Top setup and hold, SS and FF | 0 ps | setup +76.8 ps, hold +9.7 ps | sign-off slack, top run 3 |
+| Top clock pin slew at TT, port skew | 60 ps, 47 ps | 33.4 ps, 21.2 ps | sign-off clocks, top run 3 |
+| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup -12.2 ps (scan_in[29] into lane 7); func FF, shift SS and FF pass | tests/flat_timing/run.sh top, top run 3 with tile run 5 |
 | Tile utilization | 58% within 1 point | 58.98% of the core | floorplan check, tile run 5 |
-| SLVT share | at most 25% of cells | tile 13.1% (run 5), top 9.7% (run 2) | tests/check_clocks.tcl |
+| SLVT share | at most 25% of cells | tile 13.1% (run 5), top 9.7% (run 2, not rerun) | tests/check_clocks.tcl |
 | Clock insertion, tile | at most 350 ps | 236 to 267 ps at SS | tests/check_clocks.tcl, tile run 5 |
 | Clock insertion, top pin to every register | at most 595 ps | 393 to 512 ps at SS, tile registers included | tests/check_clocks.tcl, top run 2 |
 | Channels between tiles | at most 10 um | 4.32 um | floorplan check, top run 2 |
 | Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | tile run 5 |
-| Static IR drop at peak, top | 1.8% | 0.98% (sign-off ir, 54 bump points a rail) | top run 2 |
+| Static IR drop at peak, top | 1.8% | 1.07% (sign-off ir, 54 bump points a rail) | top run 3 |
 | Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37% (run 5); top VDD 1.23%, VSS 1.18% (run 2) | tests/ir/ir_map.py |
 | Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.95% in lane 7, VSS 1.35% in lane 2 | make joined-ir, top run 2 with tile run 3 (old grid) |
 | Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, longest 974 | tests/scan/run.sh, both levels |
@@ -132,21 +135,8 @@ Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure. The top's rows are the
-failures of top run 2; top run 3 removes their causes in the flow (grid,
-strip leaves, routed repair, consistent tile views) but has not yet been
-through a whole sign-off run.
+Each stands in `signoff/pending` with its figure.
 
-- `midge:macros:lef/midge_lane`: top run 2 was built on the first routed tile's abstract, whose M1 and M2 rail stubs at the tile's east and west edges the final tile no longer has; top run 3 is built on the final tile views (LEF equal to the committed one).
-- `midge:routing:rules/*`: 16 M3 spacing markers in top run 2's south strip, left by a detailed route stopped after six passes; the trial top on the redesigned grid routed with no violation.
-- `midge:drc:rule/M9.W.5`: 24 markers in top run 2 from 6 um M9 straps; the redesigned grid has 1.5 um straps and read no marker on the deck in a window of the trial floorplan.
-- `midge:drc:rule/V6.S.1-2-3`: 37,125 markers in top run 2 from the M2-to-M7 stacks without a cut pitch; the redesigned grid has no such stacks and read no V6.S marker on the deck in a window of the trial floorplan.
-- `midge:lvs:shorts`: one VDD to VSS short in top run 2: the top was placed and routed on the first tile's abstract and merged with the third tile's GDS, whose rows sit one row further in, so 1,908 of 2,060 rail-end pin shapes changed net (record of the top grid); top run 3 takes LEF and GDS from one tile run.
-- `midge:slack:hold/*`: hold at scan inputs in the north strip, from the monitors' gated registers to ungated ones: -35.5 ps at SS (26 endpoints), -51.8 ps at TT (81), -62.0 ps at FF (160).
-- `midge:clocks:slew/*`: clock pin slew at TT 287 ps against 60 ps on 631 of 4,067 pins: the strip trunk leaves drive up to 80 registers each.
-- `midge:clocks:port_skew/*`: 5 of 1,675 port registers (crossing/access_wdata in the west column) sit 83 to 91 ps from the mean arrival, against 47 ps.
-- `midge:electrical:slew/*`: 6 pins over 320 ps at SS, worst 410 ps at place3930/A.
 - `loop_stability`: a start-up order (LMS off until the loop has locked, slicer level 28) locked at +100 and -100 ppm in every RTL bench run (integration notes, section on start-up); the model grid still false-locks or misses at -100 ppm for some CODE_STEP and CODE_LATENCY pairs and for latencies of 24 and more.
-- `flat_timing`: flat timing of top run 2 fails on hold (-35.5 ps at SS, -62.0 ps at FF at the top's scan inputs); the tile's setup miss is closed in tile run 5 and the reset ports now have input delays; to be run on top run 3.
-- `top_trunk_rule`: top run 2's clock trunks were routed without a non-default rule; top run 3 puts its 196 trunk nets on the tree's rule.
-- `top_route_passes`: top run 2's detailed route stopped after six passes at 22 violations; top run 3 routes with no cap on the passes, and the trial top on the new grid ended its first route with none.
+- `flat_timing`: flat timing of top run 3 with tile run 5 fails at func SS by 12.2 ps on scan_in[29] into lane 7, and reads up to 703 ps of slew at the tiles' scan-in hold buffers behind long top wires, since the tile views carry no input slew limit; func FF and both shift sessions pass.
+- `top_hold_buffers`: 6,998 of top run 3's 25,860 placed cells are hold buffers, 4,893 at the ADC inputs, from the inputs' zero minimum delay against the mean arrival with 5% derates on a 435 ps insertion; not reduced.
