@@ -181,3 +181,21 @@ inputs, each with one change: ``--scale 2.0``, ``--top-db`` on a copy of
 the top whose VDD via arrays over lane 3 were deleted with
 ``odb::dbSBox_destroy``, and ``--config`` on a copy of the configuration
 without the three points of the bump at (575, 75).
+
+3 Top run 3 on the new grid
+===========================
+
+The same run on top run 3 (redesigned grid) with tile run 5, each cell's
+power from those runs' sign-off power tables, and the new bump points:
+
+.. code-block:: text
+
+   make joined-ir JOINED_CPUS=14
+   openroad: 437 s, 4.63 GB peak, log build/joined_ir/joined.log
+   flattened 8 tiles, 205.04 mW set
+   pass joined VDD: 1.362% at 1.25 x peak (at most 3.0%), 9.53 mV at (586.06, 10.53) in lane[7].tile
+   pass joined VSS: 1.109% at 1.25 x peak (at most 3.0%), 7.76 mV at (218.24, 9.72) in lane[2].tile
+   JOINED IR PASS
+
+The maps above are now those of this run. On the old grid the same
+analysis read VDD 1.947% and VSS 1.349%.

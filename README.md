@@ -61,7 +61,7 @@ top and its sign-off run.
 | Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | tile run 5 |
 | Static IR drop at peak, top | 1.8% | 1.07% (sign-off ir, 54 bump points a rail) | top run 3 |
 | Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37% (run 5); top VDD 1.23%, VSS 1.18% (run 2) | tests/ir/ir_map.py |
-| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.95% in lane 7, VSS 1.35% in lane 2 | make joined-ir, top run 2 with tile run 3 (old grid) |
+| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.36% in lane 7, VSS 1.11% in lane 2 (old grid: 1.95% and 1.35%) | make joined-ir, top run 3 with tile run 5 |
 | Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, longest 974 | tests/scan/run.sh, both levels |
 
 ## Building and testing
