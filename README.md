@@ -54,15 +54,15 @@ top and its sign-off run.
 | Top clock pin slew at TT, port skew | 60 ps, 47 ps | 33.4 ps, 21.2 ps | sign-off clocks, top run 3 |
 | Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup -12.2 ps (scan_in[29] into lane 7); func FF, shift SS and FF pass | tests/flat_timing/run.sh top, top run 3 with tile run 5 |
 | Tile utilization | 58% within 1 point | 58.98% of the core | floorplan check, tile run 5 |
-| SLVT share | at most 25% of cells | tile 13.1% (run 5), top 9.7% (run 2, not rerun) | tests/check_clocks.tcl |
+| SLVT share | at most 25% of cells | tile 13.1% (run 5), top 9.6% (run 3) | tests/check_clocks.tcl |
 | Clock insertion, tile | at most 350 ps | 236 to 267 ps at SS | tests/check_clocks.tcl, tile run 5 |
-| Clock insertion, top pin to every register | at most 595 ps | 393 to 512 ps at SS, tile registers included | tests/check_clocks.tcl, top run 2 |
+| Clock insertion, top pin to every register | at most 595 ps | 390 to 487 ps at SS, tile registers included | tests/check_clocks.tcl, top run 3 |
 | Channels between tiles | at most 10 um | 4.32 um | floorplan check, top run 2 |
 | Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | tile run 5 |
 | Static IR drop at peak, top | 1.8% | 1.07% (sign-off ir, 54 bump points a rail) | top run 3 |
-| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37% (run 5); top VDD 1.23%, VSS 1.18% (run 2) | tests/ir/ir_map.py |
+| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37% (run 5); top VDD 1.22%, VSS 1.34% (run 3) | tests/ir/ir_map.py |
 | Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.36% in lane 7, VSS 1.11% in lane 2 (old grid: 1.95% and 1.35%) | make joined-ir, top run 3 with tile run 5 |
-| Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, longest 974 | tests/scan/run.sh, both levels |
+| Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, 26,685 flops traced | tests/scan/run.sh, tile run 5, top run 3 |
 
 ## Building and testing
 
