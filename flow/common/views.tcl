@@ -38,9 +38,48 @@ if {[info exists ::env(VIEWS_CORNER)]} {
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
 
-    write_timing_model -library_name ${name}_$::env(VIEWS_CORNER) -cell_name $name \
-        $::env(VIEWS_DIR)/${name}_$::env(VIEWS_CORNER).lib
-    generated $::env(VIEWS_DIR)/${name}_$::env(VIEWS_CORNER).lib "/*" "*/"
+    set view $::env(VIEWS_DIR)/${name}_$::env(VIEWS_CORNER).lib
+    write_timing_model -library_name ${name}_$::env(VIEWS_CORNER) -cell_name $name $view
+
+    # Slew limit of the cells behind the pins
+    # The timing model carries no slew limit, so a top that reads it would
+    # drive the pins with any slew. The view takes the smallest default of
+    # the cell libraries, which limits every pin inside the block.
+    set limit {}
+    foreach lib $::env(VIEWS_LIBS) {
+        set channel [open "|zcat -f $lib"]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*time_unit\s*:\s*"1ps"} $line]} {
+                set in_ps 1
+            }
+            if {[regexp {^\s*default_max_transition\s*:\s*([0-9.]+)} $line -> value]} {
+                break
+            }
+        }
+        catch {close $channel}
+        if {![info exists value] || ![info exists in_ps]} {
+            error "no default_max_transition in ps in $lib"
+        }
+        if {$limit eq {} || $value < $limit} {
+            set limit $value
+        }
+        unset value in_ps
+    }
+
+    set file [open $view]
+    set text [read $file]
+    close $file
+    if {![regexp {\n(\s*)(time_unit\s*):\s*"1ps";} $text unit indent key]} {
+        error "$view: no time unit of 1 ps to place the slew limit after"
+    }
+    set line [format "%s%-*s: %s;" $indent [string length $key] default_max_transition $limit]
+    set text [string map [list $unit "$unit\n$line"] $text]
+    set file [open $view w]
+    puts -nonewline $file $text
+    close $file
+    puts "Slew limit $limit ps on the pins of $view"
+
+    generated $view "/*" "*/"
 } else {
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$name.lef
     generated $::env(VIEWS_DIR)/$name.lef "#" ""
