@@ -24,6 +24,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 
+# The flow's own steps bar these cells each in its script, and loading does
+# not. Without the list the rounds on the top used 585 HB*xp67 cells, and one
+# HB1xp67 drove 87 um of wire to a BUFx16f at 323 ps of slew.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]

@@ -100,7 +100,10 @@ export ECO_SLEW_MARGIN  = 5
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 10
 export ECO_MAX_FANOUT   = 64
-export ECO_ROUNDS       = 3
+# Each round on the top takes 16 to 20 minutes of incremental routing. The
+# first release run needed a fourth round for one slew miss left by the
+# third.
+export ECO_ROUNDS       = 5
 
 # ============================================================================
 # Finishing
