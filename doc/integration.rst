@@ -61,7 +61,8 @@ test_mode           West   M4     y = 65.20 um
 scan_en             West   M4     y = 66.20 um
 scan_in, scan_out   West   M4     alternating from scan_in[0] at y = 67.21 um to
                                   scan_out[36] at 140.80 um
-VDD, VSS            Top    M9     6 um straps under the bump columns (section 7)
+VDD, VSS            Top    M9     1.5 um straps on a 5 um pitch, cut under the
+                                  pads of the other net (section 7)
 ==================  =====  =====  ================================================
 
 3 Port budgets
@@ -198,15 +199,15 @@ are cut under it.
 The power of the peak workload (all eight lanes on random PAM4 data, with
 the timing loop and LMS running) and the static drop limits are given in
 the following table. The power figures come from the sign-off power check
-of top run 2 and tile run 3 (sign-off runs record), and the currents are
-derived from them at 0.7 V.
+of release run 1 (top run 4 and tile run 6), and the currents are derived
+from them at 0.7 V.
 
 =====================================  ===========  ===============
 Item                                   Peak         1.25 x peak
 =====================================  ===========  ===============
-Block power (eight tiles and top)      163.6 mW     204.5 mW
-One tile                               18.7 mW      23.4 mW
-Current per net                        234 mA       292 mA
+Block power (eight tiles and top)      164.0 mW     205.0 mW
+One tile                               18.7 mW      23.3 mW
+Current per net                        234 mA       293 mA
 Current per bump                       13 mA        16 mA
 Static drop, tile share                0.6%         0.75%
 Static drop, top share                 1.8%         2.25%
@@ -409,7 +410,9 @@ NAME_shift.sdc          Constraints, scan shift mode
 
 One SPEF serves all three corners because the kit's extraction rules have a
 single corner. The Liberty models were written from constraints without
-driving cells. Both SDC files source ``/opt/signoff/sdc.tcl``, which defines
+driving cells. Each sets ``default_max_transition`` to 320 ps, the limit
+of the cells behind its pins, since the timing model carries no slew limit
+of its own. The top must drive every tile pin within it. Both SDC files source ``/opt/signoff/sdc.tcl``, which defines
 the mean clock arrival that the port budgets count from, so the receiving
 flow needs that file as well. The top's views name the tile as a macro, so
 the tile's views are delivered with them.
@@ -417,14 +420,14 @@ the tile's views are delivered with them.
 10 Open items
 =============
 
-The design is not signed off. Every open item stands in the README (open
-items) with its figure. Those that reach the integration are the top
-rebuild on the final tile views, the M9 supply straps that are to become
-straps of at most 2 um (the supply pins of the abstract change with them),
-the VDD to VSS short of the top, the tile's setup and slew misses, the hold
-misses at the top's scan inputs, the port register skew, the clock pin slew
-and the joined-grid drop. The
-start-up order of section 8 was run on the tile bench only, with the writes
-at the tile pins. It has not been run through the management packets of
-the top bench, and the ADC steps and latencies listed in section 8.3 remain
-under loop_stability.
+The design is not signed off. In release run 1 the tile ends SIGNOFF PASS
+and the top SIGNOFF FAIL on one pin over the slew limit (wire2328/A at
+323.4 ps against 320, on the scan_out[9] path), and every own check passes.
+Every open item stands in the README (open items) with its figure. Those
+that reach the integration are that slew miss, whose fix has not been
+built yet, and the 6,998 hold buffers of the top, most of them at the ADC
+inputs, which follow from the zero minimum input delay of the port
+budgets. The start-up order of section 8 was run on the tile bench only,
+with the writes at the tile pins. It has not been run through the
+management packets of the top bench, and the ADC steps and latencies listed
+in section 8.3 remain under loop_stability.

@@ -81,3 +81,13 @@ The IR maps are committed as pictures (``midge_lane_ir_vdd.png``,
 ``midge_lane_ir_vss.png``, ``midge_ir_vdd.png``, ``midge_ir_vss.png``), each
 the worst node drop in a bin, scaled from blue at zero to red at the level's
 share.
+
+Release run 1
+=============
+
+``make signoff`` on a fresh clone of commit 347bcf7 ran every own check on
+tile run 6 and top run 4, and each passed: scan shift (4 and 37 chains, all
+flip-flops traced), the four-state reset simulation, flat timing (func SS
+setup +8.9 ps, hold +7.9 ps at FF), the floorplan, clock and threshold
+checks, the IR maps and the joined grid. The record of release run 1 has
+the lines.

@@ -10,16 +10,17 @@ once and placed eight times in a row along the south edge of the 600 x 150 um
 top `midge`, which also decodes CRC-protected configuration packets, keeps a
 mean-square-error monitor per lane and registers the lane buses.
 
-![Routed top, eight tiles along the south edge](runs/midge_route.png)
+![Routed top (top run 3), eight tiles along the south edge](runs/midge_route.png)
 
-Both levels are signed off by the sign-off command. The lane tile's whole
-run (tile run 5) ends SIGNOFF PASS with 28 passed, and the top's (top run
-3, built by make on the final tile views) ends SIGNOFF PASS with 30 passed,
-both in the func and shift modes at every corner. The project's own flat
-timing of the whole block still fails by 12.2 ps on one functional scan-in
-path, and a few items stay open; they are listed below and in
-`signoff/pending`. Release 1.0 has not been made. The runs are recorded in
-`runs/`.
+The latest whole build is release run 1: `make signoff` on a fresh clone of
+commit 347bcf7 with an empty build folder. It passed 12 of its 13 checks.
+The lane tile ends SIGNOFF PASS (tile run 6, 27 passed), and flat timing
+of the whole block now passes at SS and FF in both modes. The top (top run
+4) ends SIGNOFF FAIL on one pin over the slew limit (323.4 ps against
+320 ps), left by the last round of its routed repair. The fix (commit
+622dc0b) has not been run yet, so the block is not signed off and release
+1.0 has not been made. The open items are listed below and in
+`signoff/pending`. The runs are recorded in `runs/`.
 
 ## RTL freeze
 
@@ -35,9 +36,9 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
-Each figure names the run behind it (records in `runs/`). "Tile run 5" is
-the fifth routed tile and its sign-off run; "top run 3" is the third routed
-top and its sign-off run.
+Each figure names the run behind it (records in `runs/`). Release run 1 is
+`make signoff` on a fresh clone of commit 347bcf7; its tile is tile run 6,
+which repeats tile run 5, and its top is top run 4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,24 +46,26 @@ top and its sign-off run.
 | Top throughput | 200 symbols per cycle | 200.00 | top bench `+test=workload` |
 | Timing loop, tile pins | at most 13 cycles | 11 | tile bench `+test=latency` |
 | Timing loop, top pins | at most 17 cycles | 13 | top bench `+test=latency` |
-| Coverage, lines and branches | at least 90% | tile 99.0% and 98.5%, top 100% and 100% | sign-off coverage, tile run 5, top run 3 |
-| Mutants | 26 of 30, 14 of 20 | tile 29/30, 20/20; top 29/30, 20/20 | sign-off mutants |
-| Tile cells | ceiling 56,000 | 37,255 (synthesis) | sign-off size, tile run 5 |
-| Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 25,873 placed | sign-off size, top run 3 |
-| Tile setup and hold, SS and FF | 0 ps | setup +8.9 ps, hold +7.9 ps | sign-off slack, tile run 5 |
-| Top setup and hold, SS and FF | 0 ps | setup +76.8 ps, hold +9.7 ps | sign-off slack, top run 3 |
-| Top clock pin slew at TT, port skew | 60 ps, 47 ps | 33.4 ps, 21.2 ps | sign-off clocks, top run 3 |
-| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup -12.2 ps (scan_in[29] into lane 7); func FF, shift SS and FF pass | tests/flat_timing/run.sh top, top run 3 with tile run 5 |
-| Tile utilization | 58% within 1 point | 58.98% of the core | floorplan check, tile run 5 |
-| SLVT share | at most 25% of cells | tile 13.1% (run 5), top 9.6% (run 3) | tests/check_clocks.tcl |
-| Clock insertion, tile | at most 350 ps | 236 to 267 ps at SS | tests/check_clocks.tcl, tile run 5 |
-| Clock insertion, top pin to every register | at most 595 ps | 390 to 487 ps at SS, tile registers included | tests/check_clocks.tcl, top run 3 |
+| Coverage, lines and branches | at least 90% | tile 99.0% and 98.5%, top 100% and 100% | sign-off coverage, release run 1 |
+| Mutants | 26 of 30, 14 of 20 | tile 29/30, 20/20; top 29/30, 20/20 | sign-off mutants, release run 1 |
+| Tile cells | ceiling 56,000 | 37,255 (synthesis), 37,108 placed | sign-off size, release run 1 |
+| Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 25,876 placed | sign-off size, release run 1 |
+| Tile setup and hold, SS and FF | 0 ps | setup +8.9 ps, hold +7.9 ps | sign-off slack, release run 1 |
+| Top setup and hold, SS and FF | 0 ps | setup +106.6 ps, hold +6.8 ps | sign-off slack, release run 1 |
+| Slew at SS, top | 320 ps | one pin at 323.4 ps (wire2328/A), open | sign-off electrical, release run 1 |
+| Top clock pin slew at TT, port skew | 60 ps, 47 ps | 35.4 ps, 21.3 ps | sign-off clocks, release run 1 |
+| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup +8.9 ps, hold +7.9 ps at FF; shift passes | tests/flat_timing/run.sh top, release run 1 |
+| Tile utilization | 58% within 1 point | 58.98% of the core | floorplan check, release run 1 |
+| SLVT share | at most 25% of cells | tile 13.1%, top 9.8% | tests/check_clocks.tcl, release run 1 |
+| Clock insertion, tile | at most 350 ps | 236 to 267 ps at SS | tests/check_clocks.tcl, release run 1 |
+| Clock insertion, top pin to every register | at most 595 ps | 386 to 476 ps at SS, tile registers included | tests/check_clocks.tcl, release run 1 |
 | Channels between tiles | at most 10 um | 4.32 um | floorplan check, top run 2 |
-| Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | tile run 5 |
-| Static IR drop at peak, top | 1.8% | 1.07% (sign-off ir, 54 bump points a rail) | top run 3 |
-| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37% (run 5); top VDD 1.22%, VSS 1.34% (run 3) | tests/ir/ir_map.py |
-| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.36% in lane 7, VSS 1.11% in lane 2 (old grid: 1.95% and 1.35%) | make joined-ir, top run 3 with tile run 5 |
-| Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, 26,685 flops traced | tests/scan/run.sh, tile run 5, top run 3 |
+| Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | release run 1 |
+| Static IR drop at peak, top | 1.8% | 1.11% (sign-off ir, 54 bump points a rail) | release run 1 |
+| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37%; top VDD 1.31%, VSS 1.39% | tests/ir/ir_map.py, release run 1 |
+| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.36% in lane 7, VSS 1.12% in the south strip | make joined-ir, release run 1 |
+| Peak power | none | 164.0 mW (tile 18.7 mW) | sign-off power, release run 1 |
+| Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, 26,685 flops traced | tests/scan/run.sh, release run 1 |
 
 ## Building and testing
 
@@ -97,6 +100,9 @@ Hand-off views are written by `make lane-views` (into build/midge_lane/views)
 and `make midge-views` (build/midge/views): abstract LEF, netlist, SPEF,
 constraints, GDS, and Liberty at the slow, typical and fast corners, each
 corner in a session of its own and from constraints without driving cells.
+Each Liberty view sets `default_max_transition` to the smallest default of
+its corner's cell libraries (320 ps), since the timing model carries no
+slew limit of its own.
 
 The project's own checks, beside the sign-off command:
 
@@ -137,6 +143,8 @@ Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 Each stands in `signoff/pending` with its figure.
 
+- `midge:electrical:slew/*`: one pin of top run 4 over the slew limit at SS, wire2328/A at 323.4 ps, driven by an HB1xp67 over 87 um. The routed repair script loaded no don't-use list and ran out of rounds. From commit 622dc0b it sets the list and allows five rounds; that commit has not been built.
 - `loop_stability`: a start-up order (LMS off until the loop has locked, slicer level 28) locked at +100 and -100 ppm in every RTL bench run (integration notes, section on start-up); the model grid still false-locks or misses at -100 ppm for some CODE_STEP and CODE_LATENCY pairs and for latencies of 24 and more.
-- `flat_timing`: flat timing of top run 3 with tile run 5 fails at func SS by 12.2 ps on scan_in[29] into lane 7, and reads up to 703 ps of slew at the tiles' scan-in hold buffers behind long top wires, since the tile views carry no input slew limit; func FF and both shift sessions pass.
 - `top_hold_buffers`: 6,998 of top run 3's 25,860 placed cells are hold buffers, 4,893 at the ADC inputs, from the inputs' zero minimum delay against the mean arrival with 5% derates on a 435 ps insertion; not reduced.
+
+Release 1.0 waits for a release run in which both levels read SIGNOFF PASS.
