@@ -425,7 +425,7 @@ and the top SIGNOFF FAIL on one pin over the slew limit (wire2328/A at
 323.4 ps against 320, on the scan_out[9] path), and every own check passes.
 Every open item stands in the README (open items) with its figure. Those
 that reach the integration are that slew miss, whose fix has not been
-built yet, and the 6,998 hold buffers of the top, most of them at the ADC
+built yet, and the 6,955 hold buffers of the top, most of them at the ADC
 inputs, which follow from the zero minimum input delay of the port
 budgets. The start-up order of section 8 was run on the tile bench only,
 with the writes at the tile pins. It has not been run through the

@@ -145,6 +145,6 @@ Each stands in `signoff/pending` with its figure.
 
 - `midge:electrical:slew/*`: one pin of top run 4 over the slew limit at SS, wire2328/A at 323.4 ps, driven by an HB1xp67 over 87 um. The routed repair script loaded no don't-use list and ran out of rounds. From commit 622dc0b it sets the list and allows five rounds; that commit has not been built.
 - `loop_stability`: a start-up order (LMS off until the loop has locked, slicer level 28) locked at +100 and -100 ppm in every RTL bench run (integration notes, section on start-up); the model grid still false-locks or misses at -100 ppm for some CODE_STEP and CODE_LATENCY pairs and for latencies of 24 and more.
-- `top_hold_buffers`: 6,998 of top run 3's 25,860 placed cells are hold buffers, 4,893 at the ADC inputs, from the inputs' zero minimum delay against the mean arrival with 5% derates on a 435 ps insertion; not reduced.
+- `top_hold_buffers`: 6,955 of top run 4's 25,863 placed cells are hold buffers (top run 3: 6,998, 4,893 of them at the ADC inputs), from the inputs' zero minimum delay against the mean arrival with 5% derates on a 435 ps insertion; not reduced.
 
 Release 1.0 waits for a release run in which both levels read SIGNOFF PASS.
