@@ -102,3 +102,15 @@ holds 585 such cells from its repair rounds. Commit 622dc0b sets the list
 in the script and allows the top five rounds, since a round that finds
 nothing ends the loop. That commit has not been run, so the miss stays
 listed in the pending list.
+
+A probe on top run 4's routed database and its extracted SPEF, with the
+driver swapped in place and the wire left as routed, read the slew at
+wire2328/A as follows (SS, func). It was not routed again or signed off.
+
+==================  ==============
+wire11578           wire2328/A
+==================  ==============
+HB1xp67 (as built)  323.4 ps
+BUFx2               153.3 ps
+BUFx4f              98.4 ps
+==================  ==============
