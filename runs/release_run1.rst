@@ -114,3 +114,17 @@ HB1xp67 (as built)  323.4 ps
 BUFx2               153.3 ps
 BUFx4f              98.4 ps
 ==================  ==============
+
+4 Hand-off
+==========
+
+``make handoff`` and ``make handoff-check`` were then run on the run's
+build. Each level's folder holds 9 files, and the pins match:
+
+.. code-block:: text
+
+   pass  midge_lane against the committed LEF: 0 differences
+   pass  midge_lane against the port table: 0 differences
+   pass  midge against the committed LEF: 0 differences
+   pass  midge against the port table: 0 differences
+   pass  compare_pins fails on a moved pin
