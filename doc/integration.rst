@@ -199,13 +199,13 @@ are cut under it.
 The power of the peak workload (all eight lanes on random PAM4 data, with
 the timing loop and LMS running) and the static drop limits are given in
 the following table. The power figures come from the sign-off power check
-of release run 1 (top run 4 and tile run 6), and the currents are derived
+of release run 2 (top run 5 and tile run 7), and the currents are derived
 from them at 0.7 V.
 
 =====================================  ===========  ===============
 Item                                   Peak         1.25 x peak
 =====================================  ===========  ===============
-Block power (eight tiles and top)      164.0 mW     205.0 mW
+Block power (eight tiles and top)      164.1 mW     205.1 mW
 One tile                               18.7 mW      23.3 mW
 Current per net                        234 mA       293 mA
 Current per bump                       13 mA        16 mA
@@ -420,14 +420,14 @@ the tile's views are delivered with them.
 10 Open items
 =============
 
-The design is not signed off. In release run 1 the tile ends SIGNOFF PASS
-and the top SIGNOFF FAIL on one pin over the slew limit (wire2328/A at
-323.4 ps against 320, on the scan_out[9] path), and every own check passes.
-Every open item stands in the README (open items) with its figure. Those
-that reach the integration are that slew miss, whose fix has not been
-built yet, and the 6,955 hold buffers of the top, most of them at the ADC
-inputs, which follow from the zero minimum input delay of the port
-budgets. The start-up order of section 8 was run on the tile bench only,
-with the writes at the tile pins. It has not been run through the
-management packets of the top bench, and the ADC steps and latencies listed
-in section 8.3 remain under loop_stability.
+Both levels are signed off. In release run 2 (top run 5 and tile run 7,
+checked again at commit c98ac6d) both read SIGNOFF PASS and every own check
+passes. Two weaknesses stay listed in the README (open items) with their
+figures. The 7,123 hold buffers of the top, most of them at the ADC inputs,
+follow from the zero minimum input delay of the port budgets. An ADC whose
+outputs are specified to hold for longer after its clock would allow a
+minimum input delay above zero and fewer buffers. The start-up order of
+section 8 was run on the tile bench only, with the writes at the tile pins.
+It has not been run through the management packets of the top bench, and
+the ADC steps and latencies listed in section 8.3 remain under
+loop_stability.

@@ -11,8 +11,8 @@ from the bumps and loaded by every cell's own current at 1.25 times the
 peak workload's power (specification, section 5.4, and design review, case
 C2). Both rails stay within the 3% limit on the routed top of top run 2
 with tile run 3. This is the old grid (6 um M9 straps under the bump
-columns). The maps below were drawn by release run 1 (top run 4 with tile
-run 6, section 4).
+columns). The maps below were drawn by release run 2 (top run 5 with tile
+run 7, section 5).
 
 .. image:: midge_joined_ir_vdd.png
 
@@ -211,3 +211,14 @@ drew the maps above:
 
    pass joined VDD: 1.361% at 1.25 x peak (at most 3.0%), 9.53 mV at (586.06, 10.53) in lane[7].tile
    pass joined VSS: 1.115% at 1.25 x peak (at most 3.0%), 7.80 mV at (218.05, 4.86) in south strip
+
+5 Release run 2
+===============
+
+``make signoff`` ran the same analysis on top run 5 with tile run 7 and
+drew the maps above:
+
+.. code-block:: text
+
+   pass joined VDD: 1.362% at 1.25 x peak (at most 3.0%), 9.53 mV at (586.06, 10.53) in lane[7].tile
+   pass joined VSS: 1.113% at 1.25 x peak (at most 3.0%), 7.79 mV at (218.05, 4.86) in south strip

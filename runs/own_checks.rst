@@ -91,3 +91,13 @@ flip-flops traced), the four-state reset simulation, flat timing (func SS
 setup +8.9 ps, hold +7.9 ps at FF), the floorplan, clock and threshold
 checks, the IR maps and the joined grid. The record of release run 1 has
 the lines.
+
+Release run 2
+=============
+
+``make signoff`` on a fresh clone of commit ebde918 ran every own check on
+tile run 7 and top run 5, and each passed: scan shift (4 and 37 chains,
+all flip-flops traced), the four-state reset simulation, flat timing (func SS setup +8.9 ps, hold +7.9 ps at FF),
+the floorplan, clock and threshold checks (top SLVT share 9.6%), the IR
+maps and the joined grid. They passed again in the second pass of the run
+at commit c98ac6d. The record of release run 2 has the lines.

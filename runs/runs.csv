@@ -24,3 +24,5 @@ midge_lane_route5,midge_lane,gds,0.009,0.000,0.008,0.000,0,4870.1,"extraction in
 midge_route3,midge,gds,0.077,0.000,0.010,0.000,0,3364.9,"new grid, strip leaves of at most 20, routed repair in three rounds on the final tile views; sign-off PASS, 30 passed; flat timing func SS -12.2 ps on scan_in[29]"
 midge_lane_route6,midge_lane,gds,0.009,0.000,0.008,0.000,0,4870.1,"release run 1 on a fresh clone of 347bcf7; repeats tile run 5; views carry the 320 ps slew limit; sign-off PASS, 27 passed"
 midge_route4,midge,gds,0.107,0.000,0.007,0.000,0,3365.1,"release run 1; tile pins limited to 320 ps; three routed rounds; sign-off FAIL on one slew pin (wire2328/A 323.4 ps); flat timing PASS, func SS +8.9 ps"
+midge_lane_route7,midge_lane,gds,0.009,0.000,0.008,0.000,0,4870.1,"release run 2 on a fresh clone of ebde918; repeats tile run 6, views equal; sign-off PASS, 27 passed"
+midge_route5,midge,gds,0.111,0.000,0.005,0.000,0,3359.6,"release run 2; don't-use list in the routed repair; three of five rounds, no HB*xp67 cell; worst slew 299.9 ps; sign-off PASS after the empty slew row was removed; flat timing PASS, func SS +8.9 ps"

@@ -10,17 +10,19 @@ once and placed eight times in a row along the south edge of the 600 x 150 um
 top `midge`, which also decodes CRC-protected configuration packets, keeps a
 mean-square-error monitor per lane and registers the lane buses.
 
-![Routed top (top run 3), eight tiles along the south edge](runs/midge_route.png)
+![Routed top (top run 5, release run 2), eight tiles along the south edge](runs/midge_route5.png)
 
-The latest whole build is release run 1: `make signoff` on a fresh clone of
-commit 347bcf7 with an empty build folder. It passed 12 of its 13 checks.
-The lane tile ends SIGNOFF PASS (tile run 6, 27 passed), and flat timing
-of the whole block now passes at SS and FF in both modes. The top (top run
-4) ends SIGNOFF FAIL on one pin over the slew limit (323.4 ps against
-320 ps), left by the last round of its routed repair. The fix (commit
-622dc0b) has not been run yet, so the block is not signed off and release
-1.0 has not been made. The open items are listed below and in
-`signoff/pending`. The runs are recorded in `runs/`.
+Release 1.0 is signed off. Release run 2 ran `make signoff` on a fresh
+clone of commit ebde918 with an empty build folder, which rebuilt the tile
+(tile run 7) and the top (top run 5) from RTL to their views. The top's
+sign-off then failed only on a pending row under which nothing failed any
+more. Commit c98ac6d removed that row, and `make signoff` ran again in the
+same clone at c98ac6d. Every stage read its inputs unchanged, so nothing
+was rebuilt, and both levels read SIGNOFF PASS with every own check
+passing. Release 1.0 is tagged v1.0. The commits after c98ac6d change
+documents and records only. Two weaknesses of the
+project's own stay listed below and in `signoff/pending`. The runs are
+recorded in `runs/`.
 
 ## RTL freeze
 
@@ -35,10 +37,11 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest figures.
-Each figure names the run behind it (records in `runs/`). Release run 1 is
-`make signoff` on a fresh clone of commit 347bcf7; its tile is tile run 6,
-which repeats tile run 5, and its top is top run 4.
+The table compares the specification's targets with the figures of
+release run 2 (records in `runs/`). Its tile is tile run 7, which repeats
+tile runs 5 and 6, and its top is top run 5. The sign-off figures are those
+of the second pass at commit c98ac6d, which ran on the same build and gave
+the same figures as the first.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,26 +49,26 @@ which repeats tile run 5, and its top is top run 4.
 | Top throughput | 200 symbols per cycle | 200.00 | top bench `+test=workload` |
 | Timing loop, tile pins | at most 13 cycles | 11 | tile bench `+test=latency` |
 | Timing loop, top pins | at most 17 cycles | 13 | top bench `+test=latency` |
-| Coverage, lines and branches | at least 90% | tile 99.0% and 98.5%, top 100% and 100% | sign-off coverage, release run 1 |
-| Mutants | 26 of 30, 14 of 20 | tile 29/30, 20/20; top 29/30, 20/20 | sign-off mutants, release run 1 |
-| Tile cells | ceiling 56,000 | 37,255 (synthesis), 37,108 placed | sign-off size, release run 1 |
-| Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 25,876 placed | sign-off size, release run 1 |
-| Tile setup and hold, SS and FF | 0 ps | setup +8.9 ps, hold +7.9 ps | sign-off slack, release run 1 |
-| Top setup and hold, SS and FF | 0 ps | setup +106.6 ps, hold +6.8 ps | sign-off slack, release run 1 |
-| Slew at SS, top | 320 ps | one pin at 323.4 ps (wire2328/A), open | sign-off electrical, release run 1 |
-| Top clock pin slew at TT, port skew | 60 ps, 47 ps | 35.4 ps, 21.3 ps | sign-off clocks, release run 1 |
-| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup +8.9 ps, hold +7.9 ps at FF; shift passes | tests/flat_timing/run.sh top, release run 1 |
-| Tile utilization | 58% within 1 point | 58.98% of the core | floorplan check, release run 1 |
-| SLVT share | at most 25% of cells | tile 13.1%, top 9.8% | tests/check_clocks.tcl, release run 1 |
-| Clock insertion, tile | at most 350 ps | 236 to 267 ps at SS | tests/check_clocks.tcl, release run 1 |
-| Clock insertion, top pin to every register | at most 595 ps | 386 to 476 ps at SS, tile registers included | tests/check_clocks.tcl, release run 1 |
+| Coverage, lines and branches | at least 90% | tile 99.0% and 98.5%, top 100% and 100% | sign-off coverage, release run 2 |
+| Mutants | 26 of 30, 14 of 20 | tile 29/30, 20/20; top 29/30, 20/20 | sign-off mutants, release run 2 |
+| Tile cells | ceiling 56,000 | 37,255 (synthesis), 37,108 placed | sign-off size, release run 2 |
+| Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 25,996 placed | sign-off size, cell census, release run 2 |
+| Tile setup and hold, SS and FF | 0 ps | setup +8.9 ps, hold +7.9 ps | sign-off slack, release run 2 |
+| Top setup and hold, SS and FF | 0 ps | setup +110.8 ps, hold +5.3 ps | sign-off slack, release run 2 |
+| Slew at SS | 320 ps | tile 253.6 ps, top 299.9 ps | sign-off electrical, release run 2 |
+| Top clock pin slew at TT, port skew | 60 ps, 47 ps | 35.4 ps, 20.4 ps | sign-off clocks, release run 2 |
+| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup +8.9 ps, hold +7.9 ps at FF; shift passes | tests/flat_timing/run.sh top, release run 2 |
+| Tile utilization | 58% within 1 point | 58.98% of the core | floorplan check, release run 2 |
+| SLVT share | at most 25% of cells | tile 13.1%, top 9.6% | tests/check_clocks.tcl, release run 2 |
+| Clock insertion, tile | at most 350 ps | 236 to 267 ps at SS | tests/check_clocks.tcl, release run 2 |
+| Clock insertion, top pin to every register | at most 595 ps | 386 to 476 ps at SS, tile registers included | tests/check_clocks.tcl, release run 2 |
 | Channels between tiles | at most 10 um | 4.32 um | floorplan check, top run 2 |
-| Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | release run 1 |
-| Static IR drop at peak, top | 1.8% | 1.11% (sign-off ir, 54 bump points a rail) | release run 1 |
-| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37%; top VDD 1.31%, VSS 1.39% | tests/ir/ir_map.py, release run 1 |
-| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.36% in lane 7, VSS 1.12% in the south strip | make joined-ir, release run 1 |
-| Peak power | none | 164.0 mW (tile 18.7 mW) | sign-off power, release run 1 |
-| Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, 26,685 flops traced | tests/scan/run.sh, release run 1 |
+| Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | release run 2 |
+| Static IR drop at peak, top | 1.8% | 1.11% (sign-off ir, 54 bump points a rail) | release run 2 |
+| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37%; top VDD 1.31%, VSS 1.39% | tests/ir/ir_map.py, release run 2 |
+| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.36% in lane 7, VSS 1.11% in the south strip | make joined-ir, release run 2 |
+| Peak power | none | 164.1 mW (tile 18.7 mW) | sign-off power, release run 2 |
+| Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, 26,685 flops traced | tests/scan/run.sh, release run 2 |
 
 ## Building and testing
 
@@ -126,6 +129,18 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), OpenSTA (`sta`),
 Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 
+## Release 1.0
+
+Release 1.0 is tagged v1.0. Its sign-off is release run 2 (record in
+`runs/`): the build from a fresh clone of commit ebde918, and the passing
+`make signoff` at commit c98ac6d on that build. The commits between them
+change the committed views and the pending list, which are no stage's
+input. `signoff run --release` passed on both levels of that build. The
+released GDS, netlists, SPEF and Liberty come from that build, and `make
+signoff` followed by `make handoff` on a fresh clone of the tag rebuilds
+them. The committed LEF and Liberty under `views/` are those of release
+run 2.
+
 ## Repository
 
 | Folder | Content |
@@ -141,10 +156,9 @@ Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
+Both levels are signed off. Two weaknesses found by the project's own runs
+stay in `signoff/pending` with their figures, under keys of the project's
+own.
 
-- `midge:electrical:slew/*`: one pin of top run 4 over the slew limit at SS, wire2328/A at 323.4 ps, driven by an HB1xp67 over 87 um. The routed repair script loaded no don't-use list and ran out of rounds. From commit 622dc0b it sets the list and allows five rounds; that commit has not been built.
 - `loop_stability`: a start-up order (LMS off until the loop has locked, slicer level 28) locked at +100 and -100 ppm in every RTL bench run (integration notes, section on start-up); the model grid still false-locks or misses at -100 ppm for some CODE_STEP and CODE_LATENCY pairs and for latencies of 24 and more.
-- `top_hold_buffers`: 6,955 of top run 4's 25,863 placed cells are hold buffers (top run 3: 6,998, 4,893 of them at the ADC inputs), from the inputs' zero minimum delay against the mean arrival with 5% derates on a 435 ps insertion; not reduced.
-
-Release 1.0 waits for a release run in which both levels read SIGNOFF PASS.
+- `top_hold_buffers`: 7,123 of top run 5's 25,996 placed cells are hold buffers (top run 4: 6,955; top run 3: 6,998, 4,893 of them at the ADC inputs), from the inputs' zero minimum delay against the mean arrival with 5% derates on a 435 ps insertion; not reduced.
