@@ -187,6 +187,11 @@ match:
    pass  midge against the port table: 0 differences
    pass  compare_pins fails on a moved pin
 
+After the README and records of the release were committed (6f9d218),
+the clone was brought to that commit and ``make lane-gds midge-gds`` was
+run there. Each of the 16 stages printed ``inputs unchanged`` with the
+hashes above, so the release commit builds the signed-off databases.
+
 6 Not run
 =========
 
