@@ -12,6 +12,7 @@
 #   ECO_HOLD_MARGIN   hold slack kept, ps
 #   ECO_MAX_FANOUT    fanout limit of the repair rounds
 #   ECO_ROUNDS        most repair rounds
+#   ECO_HOLD_CELLS    delay cells that hold repair alone may use (optional)
 #
 # Placement parasitics under-read long fan-out nets: on the routed tile a
 # BUFx24 drove 129 loads at 356 ps slew while repair at placement had read
@@ -122,7 +123,13 @@ for {set round 1} {$round <= [eco_setting ECO_ROUNDS]} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin [eco_setting ECO_SLEW_MARGIN] -cap_margin [eco_setting ECO_SLEW_MARGIN] -verbose
     repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN] -repair_tns 100 -verbose
+    if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
+        unset_dont_use $::env(ECO_HOLD_CELLS)
+    }
     repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN] -verbose
+    if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
+        set_dont_use $::env(ECO_HOLD_CELLS)
+    }
 
     # Only new and resized cells move in legalization
     set locked {}

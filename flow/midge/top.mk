@@ -6,9 +6,19 @@
 # Each stage runs again only when the content of its inputs changes.
 
 MIDGE_VARIANT ?= base
-MIDGE_CPUS    ?= 11-14
-MIDGE_CORES   ?= 4
+MIDGE_CPUS    ?= 3-14
+MIDGE_CORES   ?= 12
 MIDGE_CONFIG  := flow/midge/config.mk
+MIDGE_CTS_EXTRA   :=
+MIDGE_ROUTE_EXTRA :=
+
+# Clock tree variant with the ADC input registers clocked ahead of the mean
+# and no hold repair from the static test pins
+ifneq ($(filter skew%,$(MIDGE_VARIANT)),)
+MIDGE_CONFIG      := flow/midge/config_skew.mk
+MIDGE_CTS_EXTRA   := flow/midge/cts_repair_skew.tcl flow/midge/repair.sdc
+MIDGE_ROUTE_EXTRA := flow/midge/repair.sdc
+endif
 MIDGE_WORK    := build/midge
 MIDGE_STAMPS  := $(MIDGE_WORK)/stamps/$(MIDGE_VARIANT)
 MIDGE_RESULTS := $(MIDGE_WORK)/results/asap7/midge/$(MIDGE_VARIANT)
@@ -36,7 +46,7 @@ MIDGE_ORFS     = taskset -c $(MIDGE_CPUS) $(MAKE) --no-print-directory -f $(FLOW
 MIDGE_OPENROAD = taskset -c $(MIDGE_CPUS) $(OPENROAD) -no_init -no_splash -threads $(MIDGE_CORES)
 
 .PHONY: midge-synth midge-floorplan midge-gplace midge-place midge-cts midge-grt midge-route midge-gds
-.PHONY: midge-views midge-check midge-early midge-timing midge-ir midge-picture
+.PHONY: midge-views midge-check midge-early midge-timing midge-ir midge-picture midge-hold-census
 
 # ============================================================================
 # Stages
@@ -64,7 +74,7 @@ $(MIDGE_STAMPS)/place: $(MIDGE_STAMPS)/gplace FORCE
 
 midge-cts: $(MIDGE_STAMPS)/cts
 $(MIDGE_STAMPS)/cts: $(MIDGE_STAMPS)/place FORCE
-	$(call stage,MIDGE,cts,place,Clock tree,flow/midge/cts.tcl flow/midge/cts_repair.tcl flow/midge/flow.sdc flow/midge/func.sdc,do-cts)
+	$(call stage,MIDGE,cts,place,Clock tree,flow/midge/cts.tcl flow/midge/cts_repair.tcl flow/midge/flow.sdc flow/midge/func.sdc $(MIDGE_CTS_EXTRA),do-cts)
 	@ln -sf $(abspath $(MIDGE_RESULTS))/4_cts.odb $(MIDGE_WORK)/$(MIDGE_VARIANT).cts.odb
 
 midge-grt: $(MIDGE_STAMPS)/grt
@@ -74,7 +84,7 @@ $(MIDGE_STAMPS)/grt: $(MIDGE_STAMPS)/cts FORCE
 # Detailed route, repair with routed parasitics and incremental route
 midge-route: $(MIDGE_STAMPS)/route
 $(MIDGE_STAMPS)/route: $(MIDGE_STAMPS)/grt FORCE
-	$(call stage,MIDGE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge/flow.sdc flow/midge/func.sdc,run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,MIDGE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge/flow.sdc flow/midge/func.sdc $(MIDGE_ROUTE_EXTRA),run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -E "^ECO" $(MIDGE_LOGS)/5_2_route.log
 
 midge-gds: $(MIDGE_STAMPS)/gds
@@ -161,3 +171,16 @@ midge-picture:
 	QT_QPA_PLATFORM=offscreen $(MIDGE_OPENROAD) -gui -exit flow/midge/picture.tcl
 	convert $(MIDGE_REPORTS)/$(notdir $(basename $(MIDGE_TIMED)))_full.png -resize 1500x \
 	  $(MIDGE_REPORTS)/$(notdir $(basename $(MIDGE_TIMED))).png
+
+# Hold buffers by strip and path class, and each class's need at SS and FF,
+# one corner a session. A database before routing is read with placement
+# parasitics (CENSUS_SPEF empty).
+CENSUS_DB   ?= $(MIDGE_RESULTS)/6_final.odb
+CENSUS_SPEF ?= $(MIDGE_RESULTS)/6_final.spef
+CENSUS      = CENSUS_DB=$(CENSUS_DB) CENSUS_SPEF=$(CENSUS_SPEF) CENSUS_SDC=flow/midge/repair.sdc \
+              PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(MIDGE_OPENROAD) -exit flow/midge/hold_census.tcl
+
+midge-hold-census:
+	CENSUS_LIBS="$(MIDGE_FAST_LIBS)" $(CENSUS) > $(MIDGE_REPORTS)/hold_census_$(notdir $(basename $(CENSUS_DB)))_fast.log
+	CENSUS_LIBS="$(MIDGE_SLOW_LIBS)" $(CENSUS) > $(MIDGE_REPORTS)/hold_census_$(notdir $(basename $(CENSUS_DB)))_slow.log
+	@grep -hE "^(HOLD|NEED|ARRIVAL)" $(MIDGE_REPORTS)/hold_census_$(notdir $(basename $(CENSUS_DB)))_{fast,slow}.log
