@@ -88,6 +88,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export PRE_CTS_TCL            = flow/midge/cts.tcl
 export POST_CTS_TCL           = flow/midge/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC             = flow/midge/repair.sdc
+
+# Delay cell that hold repair alone may use, here and in the routed repair
+export HOLD_CELLS             = HB4xp67_ASAP7_75t_R
 
 # ============================================================================
 # Routed repair
@@ -95,10 +99,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair on the routed top with extracted parasitics (flow/common/route_eco.tcl),
 # with the tile's own margins.
-export ECO_SDC          = flow/midge/flow.sdc
+export ECO_SDC          = flow/midge/repair.sdc
 export ECO_SLEW_MARGIN  = 5
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 10
+export ECO_HOLD_CELLS   = HB4xp67_ASAP7_75t_R
 export ECO_MAX_FANOUT   = 64
 # Each round on the top takes 16 to 20 minutes of incremental routing. The
 # first release run needed a fourth round for one slew miss left by the

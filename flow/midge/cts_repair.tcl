@@ -58,7 +58,7 @@ proc strip_groups {names} {
 # sits at their centre. Two leaves a lane drove up to 131 registers over
 # 40 um, with 287 ps of slew at the far pins and 95 ps of wire delay.
 set ::leaf_size 20
-proc strip_leaves {strip lane groups} {
+proc strip_leaves {strip lane groups {first 0}} {
     set leaves {}
     if {![dict exists $groups $lane]} {
         return $leaves
@@ -66,8 +66,9 @@ proc strip_leaves {strip lane groups} {
     set pins  [dict get $groups $lane]
     set count [expr {int(ceil([llength $pins] / double($::leaf_size)))}]
     set size  [expr {int(ceil([llength $pins] / double($count)))}]
-    for {set part 0} {$part < $count} {incr part} {
-        set chunk [lrange $pins [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    for {set index 0} {$index < $count} {incr index} {
+        set part  [expr {$first + $index}]
+        set chunk [lrange $pins [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
         set x 0.0
         set y 0.0
         set loads {}
@@ -116,10 +117,23 @@ set port_x   [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) /
 # ----------------------------------------------------------------------------
 # One tap under each tile pin drives the pin and, behind a delay chain that
 # stands for the tile's own latency, the leaves of the lane's south registers.
-set south_groups [strip_groups $::south_clock_pins]
+set adc_names   {}
+set other_names {}
+foreach name $::south_clock_pins {
+    if {[string match *adc_word* $name]} {
+        lappend adc_names $name
+    } else {
+        lappend other_names $name
+    }
+}
+set adc_groups   [strip_groups $adc_names]
+set other_groups [strip_groups $other_names]
+set adc_leaves   [dict create]
 set taps [dict create]
 for {set lane 0} {$lane < 8} {incr lane} {
-    set leaves [strip_leaves south $lane $south_groups]
+    set leaves [strip_leaves south $lane $adc_groups]
+    dict set adc_leaves $lane $leaves
+    set leaves [concat $leaves [strip_leaves south $lane $other_groups [llength $leaves]]]
     insert_buffer -net clk_core -load_pins $leaves -buffer_cell BUFx8_ASAP7_75t_L \
         -location [list [tile_clock_x $lane] $south_y] -buffer_name south_delay_${lane}_0_
     insert_buffer -net clk_core -load_pins [list [get_pins "lane\[$lane\].tile/clk_core"] [get_pins south_delay_${lane}_0_*/A]] \
@@ -170,7 +184,7 @@ puts "Trunk nets on [$trunk_rule getName]: $ruled"
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the constraints are read again.
 set ::clock_tree_built 1
-source $::env(MIDGE_FLOW_SDC)
+source $::env(REPAIR_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -229,6 +243,40 @@ while {$stages < 20 && $offset < -10.0} {
 }
 puts [format "South chain of %d: offset %+.1f ps" $stages $offset]
 
+# ADC input registers
+# Their hold check counts from the mean clock arrival at the registers with
+# no outside delay, and the ADC registers capture on the south trunk while
+# that mean lies on the north one, so the 5% derates find no shared clock
+# path and each bit lacked 28 to 36 ps at FF. Their leaves therefore skip
+# the last stages of the lane's chain and clock these registers ahead of the
+# mean, within the port register skew, while the tile's adc_data pins keep
+# their hold against the earlier launch.
+set adc_early_stages 2
+if {$adc_early_stages > 0} {
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set feed [[ord::get_db_block] findInst [get_full_name [lindex [get_cells south_delay_${lane}_${adc_early_stages}_*] 0]]]
+        $feed swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+        set net [[$feed findITerm Y] getNet]
+        foreach pin [dict get $adc_leaves $lane] {
+            set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    estimate_parasitics -placement
+}
+set adc_pins {}
+set other_pins {}
+foreach name $adc_names {
+    lappend adc_pins [get_pins $name/CLK]
+}
+foreach name $other_names {
+    lappend other_pins [get_pins $name/CLK]
+}
+puts [format "ADC registers %d stages early: %+.1f ps against the tiles, other south registers %+.1f ps" \
+    $adc_early_stages [expr {[mean_arrival $adc_pins] - [mean_arrival $tile_pins] - $tile_latency}] \
+    [expr {[mean_arrival $other_pins] - [mean_arrival $tile_pins] - $tile_latency}]]
+
 # Trunk against the west column's register tree
 set offset [expr {[mean_arrival $tile_pins] + $tile_latency - [mean_arrival $west_pins]}]
 for {set step 0} {$step < 20 && abs($offset) > 10.0} {incr step} {
@@ -252,8 +300,14 @@ for {set step 0} {$step < 20 && abs($offset) > 10.0} {incr step} {
 puts [format "Trunk against the west column: offset %+.1f ps" $offset]
 
 # North riser
+# The north registers capture the tiles' decisions and errors, and their
+# trunk crosses the die, so its routed wires add more delay than the tiles'
+# taps get. Left 10 ps after the tiles, the north registers took 550 hold
+# buffers at global route. They are held 25 to 35 ps ahead of the tiles'
+# registers, which costs the dec_data outputs as much of their 55 ps of
+# hold slack at FF.
 set offset [expr {[mean_arrival $north_pins] - [mean_arrival $tile_pins] - $tile_latency}]
-for {set step 0} {$step < 20 && $offset < -10.0} {incr step} {
+for {set step 0} {$step < 20 && $offset < -35.0} {incr step} {
     insert_buffer -net clk_core -load_pins $north_input -buffer_cell BUFx4_ASAP7_75t_L \
         -location [list $port_x $south_y] -buffer_name north_clock_delay_${step}_
     set north_input [get_pins north_clock_delay_${step}_*/A]
@@ -271,15 +325,20 @@ foreach {name pins} [list tiles $tile_pins south $south_pins north $north_pins w
     puts [format "Clock arrival %-6s %5d pins, %.1f to %.1f ps" $name [llength $times] [lindex $times 0] [lindex $times end]]
 }
 global_connect
-source $::env(MIDGE_FLOW_SDC)
+source $::env(REPAIR_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Hold at the ADC inputs costs about 55 ps a bit: the 5% derate on a 440 ps
-# insertion alone takes 44 ps. That is more buffers than the default cap.
-repair_timing_helper -max_buffer_percent 50
+# Hold repair alone may use the delay cells of HOLD_CELLS, which the flow's
+# don't-use list bars from every other step. One of them gives 38 to 45 ps at
+# FF, where the smallest allowed buffer gives 11, and most hold misses here
+# need 20 to 70 ps.
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold -max_buffer_percent 50
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

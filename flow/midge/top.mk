@@ -9,16 +9,6 @@ MIDGE_VARIANT ?= base
 MIDGE_CPUS    ?= 3-14
 MIDGE_CORES   ?= 12
 MIDGE_CONFIG  := flow/midge/config.mk
-MIDGE_CTS_EXTRA   :=
-MIDGE_ROUTE_EXTRA :=
-
-# Clock tree variant with the ADC input registers clocked ahead of the mean
-# and no hold repair from the static test pins
-ifneq ($(filter skew%,$(MIDGE_VARIANT)),)
-MIDGE_CONFIG      := flow/midge/config_skew.mk
-MIDGE_CTS_EXTRA   := flow/midge/cts_repair_skew.tcl flow/midge/repair.sdc
-MIDGE_ROUTE_EXTRA := flow/midge/repair.sdc
-endif
 MIDGE_WORK    := build/midge
 MIDGE_STAMPS  := $(MIDGE_WORK)/stamps/$(MIDGE_VARIANT)
 MIDGE_RESULTS := $(MIDGE_WORK)/results/asap7/midge/$(MIDGE_VARIANT)
@@ -74,7 +64,7 @@ $(MIDGE_STAMPS)/place: $(MIDGE_STAMPS)/gplace FORCE
 
 midge-cts: $(MIDGE_STAMPS)/cts
 $(MIDGE_STAMPS)/cts: $(MIDGE_STAMPS)/place FORCE
-	$(call stage,MIDGE,cts,place,Clock tree,flow/midge/cts.tcl flow/midge/cts_repair.tcl flow/midge/flow.sdc flow/midge/func.sdc $(MIDGE_CTS_EXTRA),do-cts)
+	$(call stage,MIDGE,cts,place,Clock tree,flow/midge/cts.tcl flow/midge/cts_repair.tcl flow/midge/flow.sdc flow/midge/func.sdc flow/midge/repair.sdc,do-cts)
 	@ln -sf $(abspath $(MIDGE_RESULTS))/4_cts.odb $(MIDGE_WORK)/$(MIDGE_VARIANT).cts.odb
 
 midge-grt: $(MIDGE_STAMPS)/grt
@@ -84,7 +74,7 @@ $(MIDGE_STAMPS)/grt: $(MIDGE_STAMPS)/cts FORCE
 # Detailed route, repair with routed parasitics and incremental route
 midge-route: $(MIDGE_STAMPS)/route
 $(MIDGE_STAMPS)/route: $(MIDGE_STAMPS)/grt FORCE
-	$(call stage,MIDGE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge/flow.sdc flow/midge/func.sdc $(MIDGE_ROUTE_EXTRA),run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,MIDGE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge/flow.sdc flow/midge/func.sdc flow/midge/repair.sdc,run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -E "^ECO" $(MIDGE_LOGS)/5_2_route.log
 
 midge-gds: $(MIDGE_STAMPS)/gds
