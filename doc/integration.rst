@@ -389,10 +389,11 @@ loop_stability in the README's open items.
 
 ``make handoff`` (flow/release.mk) copies each level's views into
 ``build/handoff/midge`` and ``build/handoff/midge_lane`` after checking
-that none is missing or older than its routed database, and writes a
-MANIFEST with their SHA-256 sums. The views are written by ``make
-lane-views`` and ``make midge-views``, each Liberty corner in a session of
-its own. The files of each level are given in the following table.
+that none is missing or older than its routed database, writes the
+constraints of each mode at each corner, and writes a MANIFEST with their
+SHA-256 sums. The views are written by ``make lane-views`` and ``make
+midge-views``, each Liberty corner in a session of its own. The files of
+each level are given in the following table.
 
 ======================  =========================================================
 File                    Content
@@ -404,18 +405,37 @@ NAME_slow.lib           Timing model, SS (0.63 V, 100 C)
 NAME_typical.lib        Timing model, TT (0.70 V, 25 C)
 NAME_fast.lib           Timing model, FF (0.77 V, 0 C)
 NAME.spef               Parasitics, one extraction for SS, TT and FF
-NAME_func.sdc           Constraints, functional mode
-NAME_shift.sdc          Constraints, scan shift mode
+NAME_MODE_CORNER.sdc    Constraints of mode func or shift at corner slow,
+                        typical or fast
 ======================  =========================================================
 
 One SPEF serves all three corners because the kit's extraction rules have a
 single corner. The Liberty models were written from constraints without
 driving cells. Each sets ``default_max_transition`` to 320 ps, the limit
 of the cells behind its pins, since the timing model carries no slew limit
-of its own. The top must drive every tile pin within it. Both SDC files source ``/opt/signoff/sdc.tcl``, which defines
-the mean clock arrival that the port budgets count from, so the receiving
-flow needs that file as well. The top's views name the tile as a macro, so
-the tile's views are delivered with them.
+of its own. The top must drive every tile pin within it. The top's views
+name the tile as a macro, so the tile's views are delivered with them.
+
+The flow's own constraints count the port budgets of section 3 from the
+clock arrival at the register nearest the mean clock arrival at the
+registers, which the sign-off tool finds while the constraints are read.
+The delivered constraints stand alone. For each mode and corner,
+``flow/common/handoff_sdc.tcl`` reads the routed database with that
+corner's Liberty and the SPEF, finds that register as the flow's
+constraints do, and rewrites every port delay against the clock pin. An
+input delay takes the register's late arrival for its maximum and its
+early arrival for its minimum. An output delay gives up the late arrival
+for its maximum and the early one for its minimum. The clock network
+latency of the layout is propagated, and the mean and the register's early
+and late arrival of each clock are given at the head of each file. Clocks,
+uncertainty, derates, case analysis, loads, driving cells and exceptions
+are as in the flow.
+
+Read on the top of release 1.0 at SS in the functional mode, the
+delivered constraints gave the flow's worst slacks within 0.1 ps (setup
+178.1 ps on inputs, 111.6 ps on outputs, hold 38.5 and 98.3 ps). A mean
+without the register's derated arrival would have moved the port slacks by
+up to 29 ps, so it is not used.
 
 10 Open items
 =============

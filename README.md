@@ -95,8 +95,11 @@ in the same session, where the router reroutes only the changed nets.
 command on the tile and then on the top, runs the project's own checks, and
 fails unless every check passes and both levels read SIGNOFF PASS. `make
 handoff` collects each level's GDS, LEF, netlist, Liberty at SS, TT and FF,
-SPEF (one extraction serves every corner) and both modes' constraints into
-build/handoff. `make views-commit` copies the LEF and Liberty views into
+SPEF (one extraction serves every corner) and both modes' constraints at
+each corner into build/handoff. `flow/common/handoff_sdc.tcl` writes those
+constraints with the port budgets resolved to figures for the routed
+layout at each corner, so that they need no file of the sign-off tool.
+`make views-commit` copies the LEF and Liberty views into
 `views/`, which each level's sign-off compares with the rebuilt ones.
 
 Hand-off views are written by `make lane-views` (into build/midge_lane/views)
@@ -119,6 +122,7 @@ The project's own checks, beside the sign-off command:
 | IR maps at 1.25 x peak | `tests/ir/ir_map.py LEVEL SIGNOFF_IR_FOLDER OUT [--other FOLDER]` |
 | Joined-grid static drop | `make joined-ir` (tests/ir/joined.py, tests/ir/joined.tcl) |
 | Pins and outline against the interface specification | `make handoff-check` (tests/handoff/compare_pins.py) |
+| Hand-off constraints stop at a form they can't rewrite | `make handoff-sdc-fault` (flow/common/handoff_sdc.tcl) |
 
 Reports without a verdict: `tests/grid/grid_drc.sh` runs the kit's rule
 deck on a floorplan's power grid in a window, and
