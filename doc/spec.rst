@@ -500,8 +500,20 @@ At the top the tile pins and the registers of the south and north strips
 hang on trunks of their own: a binary trunk along the south strip with a
 tap under each tile pin, and a riser over the tiles to a binary trunk along
 the north strip. The tree builder serves the west column and the monitor
-clock gates. Delay chains hold the strip registers and the west column at
-the tile pins' arrival plus the tile's own latency, as its view gives it.
+clock gates. Delay chains hold the phase_code registers and the west column
+at the tile pins' arrival plus the tile's own latency, as its view gives
+it.
+
+Two groups are clocked ahead of that point, within the port register skew
+of 5% of the period from the mean. The ADC input registers hang two stages
+up their lane's delay chain, about 48 ps (SS) ahead of the tiles'
+registers, because their hold check counts from the mean arrival with no
+outside delay and the derates share no clock path with it. The tiles'
+adc_data pins hold against the earlier launch with about 30 ps to spare at
+FF. The north strip registers are held 25 to 35 ps (SS) ahead of the
+tiles' registers, because their trunk crosses the die and reads later once
+routed, and the tiles' decisions and errors must still hold at them. Hold
+repair alone may use the delay cell HB4xp67, which gives 38 to 45 ps at FF.
 
 Flip-flops and clock buffers are LVT. SLVT is held to at most 25% of the
 cells at each level.
