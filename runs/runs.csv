@@ -26,3 +26,7 @@ midge_lane_route6,midge_lane,gds,0.009,0.000,0.008,0.000,0,4870.1,"release run 1
 midge_route4,midge,gds,0.107,0.000,0.007,0.000,0,3365.1,"release run 1; tile pins limited to 320 ps; three routed rounds; sign-off FAIL on one slew pin (wire2328/A 323.4 ps); flat timing PASS, func SS +8.9 ps"
 midge_lane_route7,midge_lane,gds,0.009,0.000,0.008,0.000,0,4870.1,"release run 2 on a fresh clone of ebde918; repeats tile run 6, views equal; sign-off PASS, 27 passed"
 midge_route5,midge,gds,0.111,0.000,0.005,0.000,0,3359.6,"release run 2; don't-use list in the routed repair; three of five rounds, no HB*xp67 cell; worst slew 299.9 ps; sign-off PASS after the empty slew row was removed; flat timing PASS, func SS +8.9 ps"
+midge_trial_skew2,midge,cts,,,,,,,"ADC leaves two chain stages early, BUFx2 hold repair, repair.sdc: 3,370 hold cells at the tree (top run 5's placement: 5,641); not taken"
+midge_trial_skew2n,midge,cts,,,,,,,"as skew2 with the north registers 17 ps late: 3,954 hold cells; tile outputs lose hold slack; not taken"
+midge_trial_skewh2,midge,grt,,,,,,,"as skew2 with HB4xp67 for hold repair: 1,661 at the tree, 629 BUFx2 at global route (550 on tile outputs into the north strip); not taken"
+midge_trial_skewh2m,midge,gds,0.077,0.000,0.010,0.000,,,"as skewh2 with the north registers 31.5 ps ahead of the tiles: 1,671 at the tree, 89 at global route, three routed rounds; 1,948 hold cells of 20,829 placed; sign-off slack, clocks and electrical pass (partial run); taken"
