@@ -199,15 +199,15 @@ are cut under it.
 The power of the peak workload (all eight lanes on random PAM4 data, with
 the timing loop and LMS running) and the static drop limits are given in
 the following table. The power figures come from the sign-off power check
-of release run 2 (top run 5 and tile run 7), and the currents are derived
+of release run 3 (top run 6 and tile run 8), and the currents are derived
 from them at 0.7 V.
 
 =====================================  ===========  ===============
 Item                                   Peak         1.25 x peak
 =====================================  ===========  ===============
-Block power (eight tiles and top)      164.1 mW     205.1 mW
+Block power (eight tiles and top)      162.5 mW     203.1 mW
 One tile                               18.7 mW      23.3 mW
-Current per net                        234 mA       293 mA
+Current per net                        232 mA       290 mA
 Current per bump                       13 mA        16 mA
 Static drop, tile share                0.6%         0.75%
 Static drop, top share                 1.8%         2.25%
@@ -440,13 +440,14 @@ up to 29 ps, so it is not used.
 10 Open items
 =============
 
-Both levels are signed off. In release run 2 (top run 5 and tile run 7,
-checked again at commit c98ac6d) both read SIGNOFF PASS and every own check
-passes. Two weaknesses stay listed in the README (open items) with their
-figures. The 7,123 hold buffers of the top, most of them at the ADC inputs,
-follow from the zero minimum input delay of the port budgets. An ADC whose
-outputs are specified to hold for longer after its clock would allow a
-minimum input delay above zero and fewer buffers. The start-up order of
+Both levels are signed off. In release run 3 (top run 6 and tile run 8)
+both read SIGNOFF PASS and every own check passes. One weakness stays
+listed in the README (open items) with its figures. The top's hold cells
+fell from 7,123 to 1,948 in release 1.1, because the ADC input registers
+are clocked ahead of the mean arrival and hold repair may use a delay
+cell. An ADC whose outputs are specified to hold for longer after its
+clock would allow a minimum input delay above zero and remove most of the
+remaining 1,200 at the ADC inputs. The start-up order of
 section 8 was run on the tile bench only, with the writes at the tile pins.
 It has not been run through the management packets of the top bench, and
 the ADC steps and latencies listed in section 8.3 remain under

@@ -10,19 +10,66 @@ once and placed eight times in a row along the south edge of the 600 x 150 um
 top `midge`, which also decodes CRC-protected configuration packets, keeps a
 mean-square-error monitor per lane and registers the lane buses.
 
-![Routed top (top run 5, release run 2), eight tiles along the south edge](runs/midge_route5.png)
+![Routed top (top run 6, release run 3), eight tiles along the south edge](runs/midge_route6.png)
 
-Release 1.0 is signed off. Release run 2 ran `make signoff` on a fresh
-clone of commit ebde918 with an empty build folder, which rebuilt the tile
-(tile run 7) and the top (top run 5) from RTL to their views. The top's
-sign-off then failed only on a pending row under which nothing failed any
-more. Commit c98ac6d removed that row, and `make signoff` ran again in the
-same clone at c98ac6d. Every stage read its inputs unchanged, so nothing
-was rebuilt, and both levels read SIGNOFF PASS with every own check
-passing. Release 1.0 is tagged v1.0. The commits after c98ac6d change
-documents and records only. Two weaknesses of the
-project's own stay listed below and in `signoff/pending`. The runs are
-recorded in `runs/`.
+Release 1.1 is signed off. It recovers three quarters of the top's hold
+buffers at their cause, the ADC input registers' clock against the mean
+arrival that the port budgets count from, and lowers the top's own power
+by 1.60 mW, to 13.13 mW. Release run 3 ran `make signoff` on a fresh clone of
+commit d01953b with an empty build folder. It rebuilt the tile (tile run
+8) and the top (top run 6) from RTL to their views, and both levels read
+SIGNOFF PASS with every own check passing. Two weaknesses of the project's
+own stay listed below and in `signoff/pending`. The runs are recorded in
+`runs/`.
+
+## Releases
+
+| Release | Commit | Sign-off run | State |
+|---|---|---|---|
+| 1.0 | ef4f116 (tag v1.0, build at ebde918, checks at c98ac6d) | release run 2 | signed off, superseded by 1.1 |
+| 1.1 | 699a138 (build at d01953b) | release run 3 | signed off |
+
+A release is rebuilt by `make signoff` followed by `make handoff` on a
+fresh clone of its commit. `make signoff` uses the release's settings by
+default: 6 threads for the tile and 12 for the top on CPUs 3 to 14
+(`MIDGE_CORES`, `MIDGE_CPUS`). The thread count enters each stage's hash
+and the results, so another count builds other databases. Release 1.0 ran
+as `taskset -c 0-5 make signoff MIDGE_CORES=12 MIDGE_CPUS=3-14`, which
+gives the same databases as plain `make signoff` at its own commit only
+with those two settings. Release run 3 ran as `taskset -c 0-5 make
+signoff`, the outer CPU set only keeping the tile off the cores of another
+run.
+
+Release run 3 built both levels at commit d01953b. Before its sign-off
+checks began, the clone was moved to 699a138, which adds the top's new
+Liberty views under `views/` (compared by the sign-off's rebuilt check),
+the hand-off constraint script, the IR map scale and documents. None of
+these is a stage input, so the build is that of 699a138 as well.
+
+Release 1.1 is compared with release 1.0 in the following table, both
+from their clean release runs.
+
+| Figure | Release 1.0 (top run 5) | Release 1.1 (top run 6) |
+|---|---|---|
+| Hold cells of the top | 7,123 BUFx2 | 1,948 (1,801 HB4xp67, 147 BUFx2) |
+| Placed cells of the top (cell census) | 25,996 | 20,829 |
+| Cell area of the top | 3,359.6 um2 | 3,037.2 um2 |
+| Power at peak, whole block | 164.07 mW | 162.47 mW |
+| Power at peak, top's own (less the eight tiles) | 14.72 mW | 13.13 mW |
+| Top setup, SS | +110.8 ps | +77.0 ps |
+| Top hold, worst corner | +5.3 ps | +10.0 ps |
+| Worst slew, SS | 299.9 ps | 289.0 ps |
+| Port register skew, SS | 20.4 ps | 30.6 ps |
+| Clock pin slew, TT | 35.4 ps | 45.3 ps |
+
+The top's own power is the sign-off power check's `power_mw` less its
+`macro_power_mw`, the eight tiles at their own workload runs, in both
+releases. The placed cells count the standard cells that the flow placed,
+taps, fillers, decaps and tie cells left out. The sign-off figure
+`placed_cells` also counts the 13 tie cells (20,842 in release
+1.1, 26,009 in 1.0). The tile is unchanged: its views are byte-equal to
+release 1.0's, and its GDS and SPEF differ only in the dates of their
+headers.
 
 ## RTL freeze
 
@@ -38,10 +85,8 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 The table compares the specification's targets with the figures of
-release run 2 (records in `runs/`). Its tile is tile run 7, which repeats
-tile runs 5 and 6, and its top is top run 5. The sign-off figures are those
-of the second pass at commit c98ac6d, which ran on the same build and gave
-the same figures as the first.
+release run 3 (records in `runs/`). Its tile is tile run 8, which repeats
+tile runs 5 to 7, and its top is top run 6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,25 +94,25 @@ the same figures as the first.
 | Top throughput | 200 symbols per cycle | 200.00 | top bench `+test=workload` |
 | Timing loop, tile pins | at most 13 cycles | 11 | tile bench `+test=latency` |
 | Timing loop, top pins | at most 17 cycles | 13 | top bench `+test=latency` |
-| Coverage, lines and branches | at least 90% | tile 99.0% and 98.5%, top 100% and 100% | sign-off coverage, release run 2 |
-| Mutants | 26 of 30, 14 of 20 | tile 29/30, 20/20; top 29/30, 20/20 | sign-off mutants, release run 2 |
-| Tile cells | ceiling 56,000 | 37,255 (synthesis), 37,108 placed | sign-off size, release run 2 |
-| Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 25,996 placed | sign-off size, cell census, release run 2 |
-| Tile setup and hold, SS and FF | 0 ps | setup +8.9 ps, hold +7.9 ps | sign-off slack, release run 2 |
-| Top setup and hold, SS and FF | 0 ps | setup +110.8 ps, hold +5.3 ps | sign-off slack, release run 2 |
-| Slew at SS | 320 ps | tile 253.6 ps, top 299.9 ps | sign-off electrical, release run 2 |
-| Top clock pin slew at TT, port skew | 60 ps, 47 ps | 35.4 ps, 20.4 ps | sign-off clocks, release run 2 |
+| Coverage, lines and branches | at least 90% | tile 99.0% and 98.5%, top 100% and 100% | sign-off coverage, release run 3 |
+| Mutants | 26 of 30, 14 of 20 | tile 29/30, 20/20; top 29/30, 20/20 | sign-off mutants, release run 3 |
+| Tile cells | ceiling 56,000 | 37,255 (synthesis), 37,108 placed | sign-off size, release run 3 |
+| Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 20,829 placed | sign-off size, cell census, release run 3 |
+| Tile setup and hold, SS and FF | 0 ps | setup +8.9 ps, hold +7.9 ps | sign-off slack, release run 3 |
+| Top setup and hold, SS and FF | 0 ps | setup +77.0 ps, hold +10.0 ps | sign-off slack, release run 3 |
+| Slew at SS | 320 ps | tile 253.6 ps, top 289.0 ps | sign-off electrical, release run 3 |
+| Top clock pin slew at TT, port skew | 60 ps, 47 ps | 45.3 ps, 30.6 ps | sign-off clocks, release run 3 |
 | Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup +8.9 ps, hold +7.9 ps at FF; shift passes | tests/flat_timing/run.sh top, release run 2 |
-| Tile utilization | 58% within 1 point | 58.98% of the core | floorplan check, release run 2 |
+| Tile utilization | 58% within 1 point | 58.98% of the core | floorplan check, release run 3 |
 | SLVT share | at most 25% of cells | tile 13.1%, top 9.6% | tests/check_clocks.tcl, release run 2 |
 | Clock insertion, tile | at most 350 ps | 236 to 267 ps at SS | tests/check_clocks.tcl, release run 2 |
 | Clock insertion, top pin to every register | at most 595 ps | 386 to 476 ps at SS, tile registers included | tests/check_clocks.tcl, release run 2 |
 | Channels between tiles | at most 10 um | 4.32 um | floorplan check, top run 2 |
-| Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | release run 2 |
-| Static IR drop at peak, top | 1.8% | 1.11% (sign-off ir, 54 bump points a rail) | release run 2 |
+| Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | release run 3 |
+| Static IR drop at peak, top | 1.8% | 1.05% (sign-off ir, 54 bump points a rail) | release run 3 |
 | Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37%; top VDD 1.31%, VSS 1.39% | tests/ir/ir_map.py, release run 2 |
 | Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.36% in lane 7, VSS 1.11% in the south strip | make joined-ir, release run 2 |
-| Peak power | none | 164.1 mW (tile 18.7 mW) | sign-off power, release run 2 |
+| Peak power | none | 162.5 mW (tile 18.7 mW, top's own 13.1 mW) | sign-off power, release run 3 |
 | Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, 26,685 flops traced | tests/scan/run.sh, release run 2 |
 
 ## Building and testing
@@ -133,18 +178,6 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), OpenSTA (`sta`),
 Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 
-## Release 1.0
-
-Release 1.0 is tagged v1.0. Its sign-off is release run 2 (record in
-`runs/`): the build from a fresh clone of commit ebde918, and the passing
-`make signoff` at commit c98ac6d on that build. The commits between them
-change the committed views and the pending list, which are no stage's
-input. `signoff run --release` passed on both levels of that build. The
-released GDS, netlists, SPEF and Liberty come from that build, and `make
-signoff` followed by `make handoff` on a fresh clone of the tag rebuilds
-them. The committed LEF and Liberty under `views/` are those of release
-run 2.
-
 ## Repository
 
 | Folder | Content |
@@ -160,9 +193,23 @@ run 2.
 
 ## Open items
 
-Both levels are signed off. Two weaknesses found by the project's own runs
-stay in `signoff/pending` with their figures, under keys of the project's
+Both levels are signed off. One weakness found by the project's own runs
+stays in `signoff/pending` with its figures, under a key of the project's
 own.
 
-- `loop_stability`: a start-up order (LMS off until the loop has locked, slicer level 28) locked at +100 and -100 ppm in every RTL bench run (integration notes, section on start-up); the model grid still false-locks or misses at -100 ppm for some CODE_STEP and CODE_LATENCY pairs and for latencies of 24 and more.
-- `top_hold_buffers`: 7,123 of top run 5's 25,996 placed cells are hold buffers (top run 4: 6,955; top run 3: 6,998, 4,893 of them at the ADC inputs), from the inputs' zero minimum delay against the mean arrival with 5% derates on a 435 ps insertion; not reduced.
+- `loop_stability`: a start-up order (LMS off until the loop has locked, slicer level 28) locked at +100 and -100 ppm in every RTL bench run (integration notes, section on start-up); the model grid still false-locks or misses at -100 ppm for some CODE_STEP and CODE_LATENCY pairs and for latencies of 24 and more. The start-up order was run on the tile bench only. The bench is held as released, so it has not been run through the top bench's management packets.
+
+`top_hold_buffers` has left the list: the top holds 1,948 hold cells in
+release 1.1, against 7,123 in release 1.0 and the aim of at most 3,561
+(records Hold buffers of top run 5 and Hold buffers at their cause). Of
+the remaining cells, 1,200 are one delay cell at each ADC bit and 555 sit
+on scan chain paths into the register tree of the west column and the
+monitor clock gates, whose registers spread from 15 to 91 ps after the
+mean at SS. That tree was not changed in this release.
+
+Checks that judged nothing: the sign-off command's antenna check reads not
+applicable on both levels, because ASAP7 has no antenna rules, and its
+fault check reads not applicable, because the project configures no
+faults. Its frozen check reads not applicable, since no ECO freezes a
+design. The lock check compared the locked limits and bench in release
+run 3 and passed.
