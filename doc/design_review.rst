@@ -101,7 +101,7 @@ The cases raised later are listed below.
      - High
      - The drop along tile M6 between top M7 straps is in neither level's share, so both levels can pass while the sum exceeds 3%.
      - A static IR run on the joined top and tile grids, fed from the bumps, with each cell's own current at 1.25 times peak, held to 3% per rail.
-     - Joined-grid IR run (make joined-ir) of release run 2 on top run 5 and tile run 7: VDD 1.36% and VSS 1.11% at 1.25 times peak, against 3%. Closed.
+     - Joined-grid IR run (make joined-ir) of release run 2 on top run 5 and tile run 7: VDD 1.36% and VSS 1.11% at 1.25 times peak, against 3%. Closed. Release run 3 (top run 6, tile run 8): VDD 1.34% and VSS 1.09%.
 
 3 Sound items
 =============

@@ -30,3 +30,5 @@ midge_trial_skew2,midge,cts,,,,,,,"ADC leaves two chain stages early, BUFx2 hold
 midge_trial_skew2n,midge,cts,,,,,,,"as skew2 with the north registers 17 ps late: 3,954 hold cells; tile outputs lose hold slack; not taken"
 midge_trial_skewh2,midge,grt,,,,,,,"as skew2 with HB4xp67 for hold repair: 1,661 at the tree, 629 BUFx2 at global route (550 on tile outputs into the north strip); not taken"
 midge_trial_skewh2m,midge,gds,0.077,0.000,0.010,0.000,,,"as skewh2 with the north registers 31.5 ps ahead of the tiles: 1,671 at the tree, 89 at global route, three routed rounds; 1,948 hold cells of 20,829 placed; sign-off slack, clocks and electrical pass (partial run); taken"
+midge_lane_route8,midge_lane,gds,0.009,0.000,0.008,0.000,0,4870.1,"release run 3 on a fresh clone of d01953b; repeats tile run 7, views equal; sign-off PASS, 28 passed; --release PASS"
+midge_route6,midge,gds,0.077,0.000,0.010,0.000,0,3037.2,"release run 3; ADC registers two chain stages early, north registers 31.5 ps ahead, HB4xp67 for hold repair; 1,948 hold cells of 20,829 placed (top run 5: 7,123 of 25,996); 162.47 mW, top's own 13.13 mW; sign-off PASS, 30 passed"

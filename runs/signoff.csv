@@ -1,19 +1,19 @@
 name,figure,value
 midge,bench_loop_latency_cycles,13
 midge,bench_symbols_per_cycle,200
-midge,cell_area_um2,3359.63
+midge,cell_area_um2,3037.23
 midge,core_area_um2,86841.4
 midge,die_area_um2,90000
 midge,excepted_endpoints,214
 midge,exceptions,15
-midge,hold_slack_ns,0.005296
+midge,hold_slack_ns,0.01001
 midge,max_delays_ns,0.94
 midge,period_ns,0.94118
-midge,power_mw,164.067
-midge,setup_slack_ns,0.110759
+midge,power_mw,162.471
+midge,setup_slack_ns,0.076989
 midge,synth_cells,16916
 midge,timed_endpoints,20050
-midge,wire_length_um,175702
+midge,wire_length_um,173164
 midge_lane,bench_loop_latency_cycles,11
 midge_lane,bench_symbols_per_cycle,25
 midge_lane,cell_area_um2,4870.06

@@ -102,18 +102,18 @@ tile runs 5 to 7, and its top is top run 6.
 | Top setup and hold, SS and FF | 0 ps | setup +77.0 ps, hold +10.0 ps | sign-off slack, release run 3 |
 | Slew at SS | 320 ps | tile 253.6 ps, top 289.0 ps | sign-off electrical, release run 3 |
 | Top clock pin slew at TT, port skew | 60 ps, 47 ps | 45.3 ps, 30.6 ps | sign-off clocks, release run 3 |
-| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup +8.9 ps, hold +7.9 ps at FF; shift passes | tests/flat_timing/run.sh top, release run 2 |
+| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup +8.9 ps, hold +7.9 ps at FF; shift passes | tests/flat_timing/run.sh top, release run 3 |
 | Tile utilization | 58% within 1 point | 58.98% of the core | floorplan check, release run 3 |
-| SLVT share | at most 25% of cells | tile 13.1%, top 9.6% | tests/check_clocks.tcl, release run 2 |
-| Clock insertion, tile | at most 350 ps | 236 to 267 ps at SS | tests/check_clocks.tcl, release run 2 |
-| Clock insertion, top pin to every register | at most 595 ps | 386 to 476 ps at SS, tile registers included | tests/check_clocks.tcl, release run 2 |
+| SLVT share | at most 25% of cells | tile 13.1%, top 11.9% | tests/check_clocks.tcl, release run 3 |
+| Clock insertion, tile | at most 350 ps | 236 to 267 ps at SS | tests/check_clocks.tcl, release run 3 |
+| Clock insertion, top pin to every register | at most 595 ps | 356 to 474 ps at SS, tile registers included | tests/check_clocks.tcl, release run 3 |
 | Channels between tiles | at most 10 um | 4.32 um | floorplan check, top run 2 |
 | Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | release run 3 |
 | Static IR drop at peak, top | 1.8% | 1.05% (sign-off ir, 54 bump points a rail) | release run 3 |
-| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37%; top VDD 1.31%, VSS 1.39% | tests/ir/ir_map.py, release run 2 |
-| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.36% in lane 7, VSS 1.11% in the south strip | make joined-ir, release run 2 |
+| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37%; top VDD 1.23%, VSS 1.31% | tests/ir/ir_map.py, release run 3 |
+| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.34% in lane 7, VSS 1.09% in lane 2 | make joined-ir, release run 3 |
 | Peak power | none | 162.5 mW (tile 18.7 mW, top's own 13.1 mW) | sign-off power, release run 3 |
-| Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, 26,685 flops traced | tests/scan/run.sh, release run 2 |
+| Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, 26,685 flops traced | tests/scan/run.sh, release run 3 |
 
 ## Building and testing
 
