@@ -114,7 +114,7 @@ own output folder: the tile at commit d01953b, the top at 699a138.
 .. code-block:: text
 
    SIGNOFF PASS midge_lane: 29 passed; not applicable: frozen, macros, antenna, levels, faults
-@@TOPRELEASE@@
+   SIGNOFF PASS midge: 31 passed; not applicable: frozen, antenna, faults
 
 5 Hand-off and own figures
 ==========================

@@ -40,7 +40,9 @@ with those two settings. Release run 3 ran as `taskset -c 0-5 make
 signoff`, the outer CPU set only keeping the tile off the cores of another
 run.
 
-Release run 3 built both levels at commit d01953b. Before its sign-off
+`signoff run --release` passed on both levels of release run 3's build
+(tile 29 passed, top 31 passed), and `make handoff-check` found no pin or
+outline difference. Release run 3 built both levels at commit d01953b. Before its sign-off
 checks began, the clone was moved to 699a138, which adds the top's new
 Liberty views under `views/` (compared by the sign-off's rebuilt check),
 the hand-off constraint script, the IR map scale and documents. None of
