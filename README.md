@@ -18,8 +18,8 @@ arrival that the port budgets count from, and lowers the top's own power
 by 1.60 mW, to 13.13 mW. Release run 3 ran `make signoff` on a fresh clone of
 commit d01953b with an empty build folder. It rebuilt the tile (tile run
 8) and the top (top run 6) from RTL to their views, and both levels read
-SIGNOFF PASS with every own check passing. Two weaknesses of the project's
-own stay listed below and in `signoff/pending`. The runs are recorded in
+SIGNOFF PASS with every own check passing. One weakness of the project's
+own stays listed below and in `signoff/pending`. The runs are recorded in
 `runs/`.
 
 ## Releases
@@ -33,17 +33,17 @@ A release is rebuilt by `make signoff` followed by `make handoff` on a
 fresh clone of its commit. `make signoff` uses the release's settings by
 default: 6 threads for the tile and 12 for the top on CPUs 3 to 14
 (`MIDGE_CORES`, `MIDGE_CPUS`). The thread count enters each stage's hash
-and the results, so another count builds other databases. Release 1.0 ran
-as `taskset -c 0-5 make signoff MIDGE_CORES=12 MIDGE_CPUS=3-14`, which
-gives the same databases as plain `make signoff` at its own commit only
-with those two settings. Release run 3 ran as `taskset -c 0-5 make
-signoff`, the outer CPU set only keeping the tile off the cores of another
-run.
+and the results, so another count builds other databases. At release
+1.0's commit the defaults were 4 threads on CPUs 11 to 14, so release 1.0
+is rebuilt there with its release run's command, `taskset -c 0-5 make
+signoff MIDGE_CORES=12 MIDGE_CPUS=3-14`. Release run 3 ran as `taskset -c
+0-5 make signoff`, the outer CPU set only keeping the tile off the cores of
+another run.
 
 `signoff run --release` passed on both levels of release run 3's build
 (tile 29 passed, top 31 passed), and `make handoff-check` found no pin or
-outline difference. Release run 3 built both levels at commit d01953b. Before its sign-off
-checks began, the clone was moved to 699a138, which adds the top's new
+outline difference. Release run 3 built both levels at commit d01953b.
+Before its sign-off checks began, the clone was moved to 699a138, which adds the top's new
 Liberty views under `views/` (compared by the sign-off's rebuilt check),
 the hand-off constraint script, the IR map scale and documents. None of
 these is a stage input, so the build is that of 699a138 as well.
