@@ -431,11 +431,13 @@ and late arrival of each clock are given at the head of each file. Clocks,
 uncertainty, derates, case analysis, loads, driving cells and exceptions
 are as in the flow.
 
-Read on the top of release 1.0 at SS in the functional mode, the
-delivered constraints gave the flow's worst slacks within 0.1 ps (setup
-178.1 ps on inputs, 111.6 ps on outputs, hold 38.5 and 98.3 ps). A mean
-without the register's derated arrival would have moved the port slacks by
-up to 29 ps, so it is not used.
+On release 1.1, on both levels and in both modes at SS and FF, the
+delivered constraints give the flow's worst setup and hold slacks on
+inputs, on outputs and overall, and the slack through every port, within
+0.05 ps (``tests/handoff/compare_slacks.sh``, record Hand-off constraints
+against the flow's). On release 1.0's top, a mean without the register's
+derated arrival would have moved the port slacks by up to 29 ps, so it is
+not used.
 
 10 Open items
 =============

@@ -170,6 +170,7 @@ The project's own checks, beside the sign-off command:
 | Joined-grid static drop | `make joined-ir` (tests/ir/joined.py, tests/ir/joined.tcl) |
 | Pins and outline against the interface specification | `make handoff-check` (tests/handoff/compare_pins.py) |
 | Hand-off constraints stop at a form they can't rewrite | `make handoff-sdc-fault` (flow/common/handoff_sdc.tcl) |
+| Hand-off constraints time as the flow's, both modes at SS and FF | `tests/handoff/compare_slacks.sh` (`--fault` moves one input delay) |
 
 Reports without a verdict: `tests/grid/grid_drc.sh` runs the kit's rule
 deck on a floorplan's power grid in a window, and
