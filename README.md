@@ -27,9 +27,11 @@ own stays listed below and in `signoff/pending`. The runs are recorded in
 | Release | Commit | Sign-off run | State |
 |---|---|---|---|
 | 1.0 | ef4f116 (tag v1.0, build at ebde918, checks at c98ac6d) | release run 2 | signed off, superseded by 1.1 |
-| 1.1 | 699a138 (build at d01953b) | release run 3 | signed off |
+| 1.1 | 3f13db7 (tag v1.1, build at d01953b, checks at 699a138) | release run 3 | signed off |
 
-A release is rebuilt by `make signoff` followed by `make handoff` on a
+A release is the commit that carries its README, pending list and run
+records. The build and check commits beside it are those of its release
+run. A release is rebuilt by `make signoff` followed by `make handoff` on a
 fresh clone of its commit. `make signoff` uses the release's settings by
 default: 6 threads for the tile and 12 for the top on CPUs 3 to 14
 (`MIDGE_CORES`, `MIDGE_CPUS`). The thread count enters each stage's hash
