@@ -184,4 +184,5 @@ lane-picture:
 
 -include flow/joined_ir.mk
 -include flow/release.mk
+-include flow/eco/eco.mk
 -include ci.mk
