@@ -110,7 +110,10 @@ Address  Name             Access  Reset    Function
 
 The stable ranges of the loop registers are given in the specification's
 loop analysis. The bench's ADC model runs with CODE_STEP and CODE_LATENCY
-values other than the defaults.
+values other than the defaults. No field or reset value differs between release 1.1 and 1.2.
+From release 1.2 on, LMS steps begin 895 cycles after the tile leaves
+reset even with LMS_EN set, and REJECT_COUNT does not count before then.
+The frozen RTL of release 1.1 adapts from the first valid gradient.
 
 4 Top registers
 ===============

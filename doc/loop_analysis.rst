@@ -200,3 +200,64 @@ zero. At -100 ppm the loop can also settle about 22 units early, where the
 decisions are wrong, unless LMS is held until the timing loop has locked.
 A CODE_STEP above 3 widens the range of mu and with it the interpolation
 error, which the fixed FFE taps cannot follow.
+
+5 Release 1.2
+=============
+
+Release 1.2 replaces the residual window of section 2 with one STEP + 1
+wide that leads the drift, and holds LMS for 895 cycles after reset
+(specification, sections 3.8 and 3.9). The causes of the misses of release
+1.1 and the candidates that were run are given in the timing loop ECO
+(sections 2 and 3). The grid below was run on the patched model with the
+start-up order of the integration notes (section 8), 5,000 cycles from
+reset, three seeds a point, in about 190 s on 8 processes:
+
+.. code-block:: text
+
+   python3 eco/eco1/loop_grid.py --model-dir build/eco1/src/model --order current --jobs 8
+
+Each cell gives the number of seeds that lock (no wrong decision in the
+last 1,000 cycles), and a dot means all three.
+
+.. code-block:: text
+
+   +100 ppm, seeds locked of 3 ('.' all)
+     LAT      1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+     STEP 1   2  1  2  .  2  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 2   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 3   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 4   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 5   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 6   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  .  .  .  .  .
+
+   0 ppm, seeds locked of 3 ('.' all)
+     LAT      1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+     STEP 1   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 2   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 3   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 4   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 5   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 6   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+
+   -100 ppm, seeds locked of 3 ('.' all)
+     LAT      1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+     STEP 1   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  2
+     STEP 2   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  2  2  .  .  2
+     STEP 3   .  .  .  .  .  .  .  2  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  2  2  .
+     STEP 4   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  .  .  1  2  2
+     STEP 5   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 6   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+
+   points locked with every seed: 539 of 558
+   runs locked: 1653 of 1674
+     +100 ppm  181 of 186 points
+     0 ppm     186 of 186 points
+     -100 ppm  172 of 186 points
+   first seed, latencies 1,2,4,6,8,12,16,24,31, +100 and -100 ppm: 105 of 108 runs
+   latest lock: 3915 cycles after release
+
+Release 1.1 locks 426 of these 558 points (1,406 of 1,674 runs) with the
+same order and seeds. The grid target, every point locked, is not met.
+The misses are single seeds at -100 ppm with latencies of 8 or more, step 1
+at latencies 1 to 5 and step 6 at latency 26 at +100 ppm. They stay listed
+under loop_stability.

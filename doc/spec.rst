@@ -292,22 +292,37 @@ At edge 9, when the loop runs (LOOP_EN = 1 and e_sum valid):
    p <= sat32((e_sum <<< 24) >>> KP)
    f <= sat32(f + sat32((e_sum <<< 24) >>> KI))
 
-Otherwise ``p`` is cleared and ``f`` holds. At edge 10, when the loop runs
-(LOOP_EN = 1 and p valid):
+Otherwise ``p`` is cleared and ``f`` holds. The residual window has a
+lower bound ``w`` (5 bits signed, reset 0), loaded at every edge from
+``f`` and ``L`` (CODE_LATENCY) as they stand before the edge:
+
+.. code-block:: text
+
+   down = f < -2^20, or w > 0 and f < -2^19
+   up   = f >= 2^20, or w < 0 and f >= 2^19
+   w   <= down ? (L + 3) >> 2 : up ? -(L >> 3) : 0
+
+At edge 10, when the loop runs (LOOP_EN = 1 and p valid):
 
 .. code-block:: text
 
    q    = sat32(r + p + f)
    ri   = q >>> 24                        (integer mu units)
-   inc  = +1 if ri >= 2*STEP, -1 if ri < 0, else 0
+   inc  = +1 if ri >= w + STEP + 1, -1 if ri < w, else 0
    r    <= q - inc*STEP*2^24
    code <= code + inc                     (8 bits, wrapping)
 
 Otherwise ``r`` and ``code`` hold. The code moves by at most one step per
-cycle, and the residual is held near STEP, so mu stays within a few code
-steps of zero. A residual held near 32 would interpolate halfway between
-samples one UI apart, which adds a cursor as large as the main cursor and
-closes the eye (see the loop analysis).
+cycle. The window is STEP + 1 wide and leads the drift by about the phase
+that CODE_LATENCY cycles of 100 ppm add, so that the code steps in flight
+keep mu above 0 while the phase falls and within about STEP + 1 of zero
+while it rises. Beyond FREQ 16 the window moves, and it returns within
+FREQ 8. A residual held near 32 would interpolate halfway between samples
+one UI apart, which adds a cursor as large as the main cursor and closes
+the eye (see the loop analysis).
+
+The window is the change of release 1.2. The frozen RTL of release 1.1
+steps at ``ri >= 2*STEP`` and ``ri < 0`` and has no ``w``.
 
 The ADC applies a new phase code some cycles after it leaves the tile.
 CODE_LATENCY is the number of clk_core edges from the edge at which
@@ -341,8 +356,10 @@ v >= 0 and -1 otherwise, the sign-sign gradient of tap *j* over the word is:
    g[j] = sum over i of sgn(err[i]) * sgn(y[i-1-j])       (-25 to 25)
 
 ``g`` is registered at edge 7 from the errors of edge 6 and the matching
-interpolator outputs. At edge 8, when LMS_EN = 1 and g is valid, each
-candidate is:
+interpolator outputs. LMS is held for 895 cycles after reset, counted by a
+10-bit counter that stops at 895, so that the taps do not adapt while the
+timing loop acquires. At edge 8, when LMS_EN = 1, the hold has ended and g
+is valid, each candidate is:
 
 .. code-block:: text
 
@@ -360,6 +377,11 @@ together.
 A register write to a tap sets ``A[j]`` to the written value with zero
 fraction bits. In a cycle in which any tap is written, no LMS step is
 applied and none is counted.
+
+During the hold no step is applied and REJECT_COUNT does not count, and
+tap writes act as at any other time. The hold is the second change of
+release 1.2. The frozen RTL of release 1.1 adapts from the first valid
+gradient after reset.
 
 3.10 Valid and reset
 --------------------

@@ -29,6 +29,38 @@ keep   = ["pins", "pin_order", "outline"]
 reason = "a functional ECO of the timing loop on release 1.1's routed tile, placed unchanged at the top"
 
 # ----------------------------------------------------------------------------
+# Size of the ECO
+# ----------------------------------------------------------------------------
+
+# Set from the cut report of the patched synthesis and a trial of the cut
+# before the ECO ran (build/midge_lane/reports/asap7/midge_lane/eco1):
+# 507 new cone cells with 36 inverters and 15 new flip-flops, 852 cells of
+# old cones, the 391 hold buffers of the ADC inputs replaced by 150 delay
+# cells, and about 600 gates resized for area, whose nets are routed
+# again. A fifth of the cone sizes is left for repair buffers. Only new and
+# resized cells may move. Cell area may grow by 1.8 um2 at most, which
+# keeps the tile within 59% of its 8,328.1 um2 core.
+[[goal]]
+figure = "cells_added"
+max    = 910
+
+[[goal]]
+figure = "cells_removed"
+max    = 1420
+
+[[goal]]
+figure = "cells_moved"
+max    = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3400
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 4871.8
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -85,6 +85,23 @@ wait $top_function
 record top_function $?
 
 # ----------------------------------------------------------------------------
+# Timing loop ECO: the patched copy's lock, design and bench at both levels,
+# and mutants in the tile's changed modules
+# ----------------------------------------------------------------------------
+
+check eco_src make --no-print-directory eco-src
+signoff run signoff/midge_lane_eco1.toml --only lock,design,bench,mutants -j 3 --out "$out/eco_lane_function" \
+  >"$out/eco_lane_function.log" 2>&1 &
+eco_lane_function=$!
+signoff run signoff/midge_eco1.toml --only lock,design,bench -j 4 --out "$out/eco_top_function" \
+  >"$out/eco_top_function.log" 2>&1 &
+eco_top_function=$!
+wait $eco_lane_function
+record eco_lane_function $?
+wait $eco_top_function
+record eco_top_function $?
+
+# ----------------------------------------------------------------------------
 # Constraints on the placed tile and the synthesized top
 # ----------------------------------------------------------------------------
 

@@ -190,7 +190,171 @@
  def reference_phase(residual_centre):
      """The channel delay puts the detector zero at the phase that the tile samples from reset."""
      return lane.LaneModel(residual_centre=residual_centre).mu
-@@ -556,6 +655,130 @@
+@@ -287,7 +386,7 @@
+ 
+ 
+ def registers(centre):
+-    run = LaneRun("registers", 3000, seed=0x13579BDF, check=(0, 0), residual_centre=centre)
++    run = LaneRun("registers", 3400, seed=0x13579BDF, check=(0, 0), residual_centre=centre)
+     cycle = start(run)
+     every = [lane.CTRL, lane.KP, lane.KI, lane.CODE_STEP, lane.CODE_LATENCY, lane.SLICER_LEVEL,
+              lane.LMS_SHIFT, lane.CENTROID_WINDOW, lane.TAP_PRE, lane.TAP_POST1,
+@@ -320,7 +419,9 @@
+         cycle = run.read(cycle, address) + 2
+ 
+     # tap writes while LMS runs: the write wins
+-    cycle = 600
++    # Everything from here on comes 400 edges later than in release 1.1, so
++    # that the tap writes meet LMS steps after the hold of 895 cycles.
++    cycle = 1000
+     for value in (0x001F, 0x0020, 0xFFC5, 0x0003):
+         cycle = run.write(cycle, lane.TAP_PRE, value)
+         cycle = run.read(cycle, lane.TAP_PRE)
+@@ -328,37 +429,37 @@
+         cycle = run.read(cycle, lane.TAP_POST1)
+         cycle = run.read(cycle, lane.TAP_PRE) + 4
+     for offset in range(40):
+-        run.write(700 + 2 * offset, lane.TAP_PRE if offset % 2 else lane.TAP_POST1, offset - 20)
+-        run.read(701 + 2 * offset, lane.REJECT_COUNT)
++        run.write(1100 + 2 * offset, lane.TAP_PRE if offset % 2 else lane.TAP_POST1, offset - 20)
++        run.read(1101 + 2 * offset, lane.REJECT_COUNT)
+ 
+     # refusals counted, then cleared by a write
+-    cycle = 900
++    cycle = 1300
+     cycle = run.write(cycle, lane.CENTROID_WINDOW, 0)
+     cycle = run.write(cycle, lane.TAP_PRE, 6)
+     cycle = run.write(cycle, lane.TAP_POST1, -6)
+-    for cycle in range(910, 1300, 13):
++    for cycle in range(1310, 1700, 13):
+         run.read(cycle, lane.REJECT_COUNT)
+-    run.check_refused(1305)
+-    run.write(1310, lane.REJECT_COUNT, 0x1234)
+-    run.read(1311, lane.REJECT_COUNT)
+-    run.write(1320, lane.REJECT_COUNT, 0)
+-    run.read(1320, lane.TAP_PRE)
+-    run.read(1321, lane.REJECT_COUNT)
+-    run.read(1322, lane.REJECT_COUNT)
+-    run.write(1330, lane.CENTROID_WINDOW, BENCH_WINDOW)
++    run.check_refused(1705)
++    run.write(1710, lane.REJECT_COUNT, 0x1234)
++    run.read(1711, lane.REJECT_COUNT)
++    run.write(1720, lane.REJECT_COUNT, 0)
++    run.read(1720, lane.TAP_PRE)
++    run.read(1721, lane.REJECT_COUNT)
++    run.read(1722, lane.REJECT_COUNT)
++    run.write(1730, lane.CENTROID_WINDOW, BENCH_WINDOW)
+ 
+     # loop register written while the loop runs
+-    run.write(1500, lane.KP, 31)
+-    run.write(1501, lane.KI, 31)
+-    run.read(1502, lane.KP)
+-    run.write(1700, lane.KP, BENCH_KP)
+-    run.write(1701, lane.KI, BENCH_KI)
++    run.write(1900, lane.KP, 31)
++    run.write(1901, lane.KI, 31)
++    run.read(1902, lane.KP)
++    run.write(2100, lane.KP, BENCH_KP)
++    run.write(2101, lane.KI, BENCH_KI)
+ 
+     # every register again, a write and a read of one address in each cycle pair
+-    cycle = 2000
++    cycle = 2400
+     for address in every:
+         cycle = run.read(cycle, address)
+-    for cycle in range(2100, 2900, 37):
++    for cycle in range(2500, 3300, 37):
+         run.read(cycle, every[(cycle // 37) % len(every)])
+     return run
+ 
+@@ -485,7 +586,7 @@
+ 
+ 
+ def limits(centre, negative_edge=207):
+-    run = LaneRun("limits", 2800, seed=0x5EED1234, residual_centre=centre)
++    run = LaneRun("limits", 3400, seed=0x5EED1234, residual_centre=centre)
+     cycle = start(run)
+ 
+     # integrator driven to its positive limit, then one step to the negative
+@@ -502,16 +603,18 @@
+     for cycle in range(200, 300):
+         if cycle != negative_edge:
+             run.read(cycle, lane.FREQ)
++    run.fixed_word(400, None)
+ 
+     # one LMS step at an odd LMS_SHIFT taken in the cycle of its write
+-    run.fixed_word(400, None)
+-    run.write(400, lane.CTRL, 0x5)
+-    run.write(401, lane.KI, BENCH_KI)
+-    run.write(402, lane.KP, BENCH_KP)
+-    run.write(403, lane.CENTROID_WINDOW, 63)
+-    run.write(404, lane.TAP_PRE, 0)
+-    run.write(405, lane.TAP_POST1, 0)
+-    for shift, cycle in ((1, 450), (3, 500), (5, 550)):
++    # Everything from here on comes 600 edges later than in release 1.1, so
++    # that every LMS step checked comes after the hold of 895 cycles.
++    run.write(1000, lane.CTRL, 0x5)
++    run.write(1001, lane.KI, BENCH_KI)
++    run.write(1002, lane.KP, BENCH_KP)
++    run.write(1003, lane.CENTROID_WINDOW, 63)
++    run.write(1004, lane.TAP_PRE, 0)
++    run.write(1005, lane.TAP_POST1, 0)
++    for shift, cycle in ((1, 1050), (3, 1100), (5, 1150)):
+         run.write(cycle - 10, lane.LMS_SHIFT, 15)
+         run.write(cycle - 5, lane.TAP_PRE, 0)
+         run.write(cycle - 4, lane.TAP_POST1, 0)
+@@ -522,19 +625,19 @@
+         run.read(cycle + 12, lane.LMS_SHIFT)
+ 
+     # steps small enough that the fraction bits carry into the taps
+-    run.write(600, lane.LMS_SHIFT, 12)
+-    run.write(601, lane.TAP_PRE, 0)
+-    run.write(602, lane.TAP_POST1, 0)
+-    for cycle in range(620, 2600, 30):
++    run.write(1200, lane.LMS_SHIFT, 12)
++    run.write(1201, lane.TAP_PRE, 0)
++    run.write(1202, lane.TAP_POST1, 0)
++    for cycle in range(1220, 3200, 30):
+         run.read(cycle, lane.TAP_PRE)
+         run.read(cycle + 1, lane.TAP_POST1)
+ 
+     # proportional term driven to both limits by the channel's timing error
+-    run.write(2600, lane.CTRL, 0x3)
+-    run.write(2601, lane.KP, 0)
+-    run.write(2621, lane.KP, 2)
+-    run.write(2641, lane.KP, BENCH_KP)
+-    for cycle in range(2605, 2660, 10):
++    run.write(3200, lane.CTRL, 0x3)
++    run.write(3201, lane.KP, 0)
++    run.write(3221, lane.KP, 2)
++    run.write(3241, lane.KP, BENCH_KP)
++    for cycle in range(3205, 3260, 10):
+         run.read(cycle, lane.PHASE_CODE)
+         run.read(cycle + 1, lane.MU)
+         run.read(cycle + 2, lane.FREQ)
+@@ -542,20 +645,172 @@
+     # A full-scale constant word at slicer level 63 swings both taps to their
+     # negative limit, then holds them at the positive one, where the clipped
+     # sample stays below 3L.
+-    run.fixed_word(2700, [31] * 25)
+-    run.write(2700, lane.CTRL, 0x1)
+-    run.write(2701, lane.SLICER_LEVEL, 63)
+-    run.write(2702, lane.LMS_SHIFT, 0)
+-    run.write(2703, lane.TAP_PRE, 0)
+-    run.write(2704, lane.TAP_POST1, 0)
+-    run.write(2720, lane.CTRL, 0x5)
+-    for cycle in range(2721, 2800, 4):
++    run.fixed_word(3300, [31] * 25)
++    run.write(3300, lane.CTRL, 0x1)
++    run.write(3301, lane.SLICER_LEVEL, 63)
++    run.write(3302, lane.LMS_SHIFT, 0)
++    run.write(3303, lane.TAP_PRE, 0)
++    run.write(3304, lane.TAP_POST1, 0)
++    run.write(3320, lane.CTRL, 0x5)
++    for cycle in range(3321, 3400, 4):
+         run.read(cycle, lane.TAP_PRE)
+         run.read(cycle + 1, lane.TAP_POST1)
+         run.read(cycle + 2, lane.REJECT_COUNT)
      return run
  
  
@@ -257,14 +421,40 @@
 +    return locks
 +
 +
++# Fixed words whose single timing error of -66 steps the integrator from 0
++# to FREQ -528 at KI 5 in one edge, so that the window is raised there by
++# the drift band's own test alone. The constant words keep the integrator
++# there. The part ends before the LMS hold does.
++DRIFT_STEP_LOW = [-22] * 25
++DRIFT_STEP_WORD = [-22] * 12 + [22] * 13
++DRIFT_STEP_HIGH = [22] * 25
++DRIFT_STEP_KI = 5
++DRIFT_STEP_CYCLES = 400
++
++
++def drift_step(run, begin):
++    release = begin + RESET_CYCLES
++    run.reset(begin)
++    run.fixed_word(begin, DRIFT_STEP_LOW)
++    run.write(release + 100, lane.KI, DRIFT_STEP_KI)
++    run.fixed_word(release + 200, DRIFT_STEP_WORD)
++    run.fixed_word(release + 201, DRIFT_STEP_HIGH)
++    for cycle in range(release + 150, release + 330, 30):
++        run.read(cycle, lane.FREQ)
++        run.read(cycle + 1, lane.PHASE_CODE)
++        run.read(cycle + 2, lane.MU)
++
++
 +def lock_run(sign, table):
-+    """One segment per point, each from a core reset with the ADC restarted."""
++    """One segment per point, each from a core reset with the ADC restarted.
++    The negative run ends with the integrator's step to FREQ -528."""
 +    name = "lock_plus" if sign > 0 else "lock_minus"
 +    points = LOCK_POINTS[sign]
 +    length = RESET_CYCLES + SEGMENT_CYCLES
 +    step, latency = points[0]
 +    # one edge more, at which the last window closes
-+    run = LaneRun(name, len(points) * length + 1, adc_step=step, adc_latency=latency,
++    tail = DRIFT_STEP_CYCLES if sign < 0 else 1
++    run = LaneRun(name, len(points) * length + tail, adc_step=step, adc_latency=latency,
 +                  freq_offset=sign * PPM_100, seed=LOCK_SEED)
 +    start(run)
 +    segments = []
@@ -277,6 +467,8 @@
 +        startup_order(run, release, step, latency)
 +        final_reads(run, begin + length - 30)
 +        segments.append((release, begin + length))
++    if sign < 0:
++        drift_step(run, len(points) * length + 1)
 +    run.segments = [(step, latency, release, end) for (step, latency), (release, end)
 +                    in zip(points, segments)]
 +    run.locks = settle_windows(run, table, segments)
@@ -321,7 +513,7 @@
  def all_runs(centre):
      return [
          workload(centre),
-@@ -586,11 +809,14 @@
+@@ -586,11 +841,14 @@
  def write_run(folder, run):
      prefix = os.path.join(folder, "lane_%s_" % run.name)
      parameters = run.parameters()
@@ -337,7 +529,7 @@
      if run.words:
          write_hex(prefix + "words.hex", [pack_word(samples) for samples in run.words], 38,
                    WORDS_END)
-@@ -603,6 +829,10 @@
+@@ -603,6 +861,10 @@
      return value
  
  
@@ -348,7 +540,7 @@
  def write_pulse(folder, table):
      values = [table[k][p] & 0xFFFF for k in channel.CURSORS for p in range(channel.PHASES)]
      write_hex(os.path.join(folder, "lane_pulse.hex"), values, 4)
-@@ -637,6 +867,17 @@
+@@ -637,6 +899,17 @@
              summary.append("check failures: " + ", ".join(run.check_failures))
          print("  ".join(summary))
  

@@ -304,6 +304,7 @@ def main():
     for net, (cell, pin) in frozen.driver.items():
         if cell and frozen_cones.leaf(net) is None and database_driver.get(net, ("",))[0] == cell:
             existing.setdefault(frozen_cones.value(net), database_driver[net][1])
+    inverse = {value ^ frozen_cones.mask: net for value, net in existing.items()}
 
     if frozen.inputs != patched.inputs or frozen.outputs != patched.outputs:
         sys.exit("cone_cut.py: the ports differ between the netlists")
@@ -338,37 +339,49 @@ def main():
     # included, down to registers, ports and constants
     cone_cells = set()
     joins = []
+    # A net whose complement the database has is taken from it through an
+    # inverter
     reused = {}
+    inverted = {}
     for net in patched.driver:
         if patched_cones.leaf(net) is None:
-            match = existing.get(patched_cones.value(net))
-            if match is not None:
-                reused[net] = match
+            value = patched_cones.value(net)
+            if value in existing:
+                reused[net] = existing[value]
+            elif value in inverse:
+                inverted[net] = inverse[value]
+    stops = dict(reused)
+    stops.update(inverted)
     for key, pins in changed.items():
         cell = after[key][0]
         for pin in pins:
             if key.startswith("port:"):
                 joins.append((key, pin, cell))
-                patched_cones.cone(cell, cone_cells, reused)
+                patched_cones.cone(cell, cone_cells, stops)
             else:
                 net = patched.cells[cell][1][pin]
                 joins.append((key, pin, net))
-                patched_cones.cone(net, cone_cells, reused)
+                patched_cones.cone(net, cone_cells, stops)
     for key in added:
         cell = after[key][0]
         for pin, net in patched.cells[cell][1].items():
             if directions[patched.cells[cell][0]].get(pin) == "INPUT" and pin != "CLK":
                 joins.append((key, pin, net))
-                patched_cones.cone(net, cone_cells, reused)
+                patched_cones.cone(net, cone_cells, stops)
 
     # Leaves of the new cones in the database
+    def new_name(net):
+        return "%s_%s" % (arguments.prefix, net.strip("_").replace("[", "_").replace("]", "_").replace(".", "_"))
+
     def database_net(net):
         net = patched_cones.through_buffers(net)
         if net in reused:
             return ("net", reused[net])
+        if net in inverted:
+            return ("new", new_name(net))
         leaf = patched_cones.leaf(net)
         if leaf is None:
-            return ("new", "%s_%s" % (arguments.prefix, net.strip("_").replace("[", "_").replace("]", "_").replace(".", "_")))
+            return ("new", new_name(net))
         if leaf[0] == "port":
             bterm_net = database["bterms"][net][0]
             loads = [(name, inst) for name, inst in database["insts"].items()
@@ -405,8 +418,16 @@ def main():
         name = database_name(cell)
         emit("eco_register {%s} %s {%s} {%s}" % (name, master, nets.get(pins["QN"], database_net(pins["QN"]))[1],
                                                " ".join("{%s}" % peer for peer in peers[:400])))
-    for target in sorted({target for kind, target in nets.values() if kind == "new"}):
+    register_outputs = {database_net(patched.cells[after[key][0]][1]["QN"])[1] for key in added}
+    for target in sorted({target for kind, target in nets.values() if kind == "new"} - register_outputs):
         emit("eco_net {%s}" % target)
+    used = {patched_cones.through_buffers(net) for net in nets} | {patched_cones.through_buffers(net) for _, _, net in joins}
+    inverters = sorted(net for net in used if net in inverted)
+    for net in inverters:
+        if ("new", new_name(net)) not in nets.values():
+            emit("eco_net {%s}" % new_name(net))
+        emit("eco_cell {%s_inverse} INVx1_ASAP7_75t_R {A {net {%s}} Y {new {%s}}}"
+             % (new_name(net), inverted[net], new_name(net)))
     for cell in sorted(cone_cells):
         master, pins = patched.cells[cell]
         name = "%s_%s" % (arguments.prefix, cell.strip("_").replace("[", "_").replace("]", "_").replace(".", "_"))
@@ -433,6 +454,27 @@ def main():
     with open(arguments.plan, "w") as file:
         file.write("\n".join(lines) + "\n")
 
+    # Old cones: frozen cells behind the changed endpoints that no unchanged
+    # endpoint uses, the cells that the database sweep is expected to remove
+    def endpoint_nets(netlist, cones, keys, table):
+        nets = []
+        for key in keys:
+            cell = table[key][0]
+            if key.startswith("port:"):
+                nets.append(cell)
+                continue
+            master, pins = netlist.cells[cell]
+            nets.extend(net for pin, net in pins.items() if directions[master].get(pin) == "INPUT")
+        return nets
+
+    kept = set()
+    for net in endpoint_nets(frozen, frozen_cones, [key for key in before if key not in changed and key not in removed], before):
+        frozen_cones.cone(net, kept, {})
+    old_cells = set()
+    for net in endpoint_nets(frozen, frozen_cones, list(changed) + removed, before):
+        frozen_cones.cone(net, old_cells, {})
+    old_cells -= kept
+
     area = collections.Counter(patched.cells[cell][0] for cell in cone_cells)
     with open(arguments.report, "w") as file:
         file.write("endpoints     frozen %d, patched %d\n" % (len(before), len(after)))
@@ -440,6 +482,8 @@ def main():
         file.write("added         %d\n" % len(added))
         file.write("removed       %d\n" % len(removed))
         file.write("cone cells    %d\n" % len(cone_cells))
+        file.write("inverters     %d\n" % len(inverters))
+        file.write("old cells     %d\n" % len(old_cells))
         file.write("nets reused   %d\n" % len({net for net in reused if any(net in pins.values() for _, pins in (patched.cells[cell] for cell in cone_cells))}))
         for key, pins in changed.items():
             file.write("changed  %s %s\n" % (key, ",".join(pins)))

@@ -34,7 +34,7 @@ proc target_net {target} {
         net - new {
             set net [$::block findNet $name]
             if {$net eq "NULL"} {
-                error "tile_eco.tcl: net $name is not in the database"
+                error "cut.tcl: net $name is not in the database"
             }
             return $net
         }
@@ -50,13 +50,13 @@ proc target_net {target} {
             return $net
         }
     }
-    error "tile_eco.tcl: unknown target $target"
+    error "cut.tcl: unknown target $target"
 }
 
 proc connect {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
-        error "tile_eco.tcl: [$inst getName] has no pin $pin"
+        error "cut.tcl: [$inst getName] has no pin $pin"
     }
     set old [$iterm getNet]
     if {$old ne "NULL"} {
@@ -70,7 +70,7 @@ proc connect {inst pin net} {
 
 proc eco_net {name} {
     if {[$::block findNet $name] ne "NULL"} {
-        error "tile_eco.tcl: net $name exists"
+        error "cut.tcl: net $name exists"
     }
     odb::dbNet_create $::block $name
 }
@@ -78,7 +78,7 @@ proc eco_net {name} {
 proc eco_cell {name master connections} {
     set cell [$::db findMaster $master]
     if {$cell eq "NULL"} {
-        error "tile_eco.tcl: no cell $master"
+        error "cut.tcl: no cell $master"
     }
     set inst [odb::dbInst_create $::block $cell $name]
     foreach {pin target} $connections {
@@ -100,13 +100,13 @@ proc eco_register {name master output peers} {
 proc eco_join {name pin target} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
-        error "tile_eco.tcl: no instance $name"
+        error "cut.tcl: no instance $name"
     }
     connect $inst $pin [target_net $target]
 }
 
 proc eco_join_port {port target} {
-    error "tile_eco.tcl: a changed output port ($port) is not handled"
+    error "cut.tcl: a changed output port ($port) is not handled"
 }
 
 # A removed flip-flop leaves its scan chain joined around it
@@ -323,7 +323,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 foreach inst $new_insts {
     if {[$inst getPlacementStatus] eq "NONE"} {
-        error "tile_eco.tcl: [$inst getName] has no placed neighbour"
+        error "cut.tcl: [$inst getName] has no placed neighbour"
     }
 }
 
@@ -362,7 +362,7 @@ foreach entry $new_registers {
         }
     }
     if {$nearest eq "NULL"} {
-        error "tile_eco.tcl: no register shares the clock of [$inst getName]"
+        error "cut.tcl: no register shares the clock of [$inst getName]"
     }
     connect $inst CLK [[$nearest findITerm CLK] getNet]
     set next "NULL"

@@ -83,12 +83,19 @@ $(ECOLANE_STAMPS)/synth: $(ECO_STAMPS)/src FORCE
 # frozen 5_2_route.odb net for net.
 ECO_ROUTE_CORES  = 6
 ECO_OPENROAD     = $(OPENROAD) -no_init -no_splash -threads $(ECO_ROUTE_CORES) -exit
-ECO_ROUTE_INPUTS = flow/eco/cone_cut.py flow/eco/cut.tcl flow/eco/tile_route.tcl flow/eco/dump_db.tcl \
+ECO_ROUTE_INPUTS = flow/eco/cone_cut.py flow/eco/cut.tcl flow/eco/recover.tcl flow/eco/tile_route.tcl flow/eco/dump_db.tcl \
                    flow/eco/compare_wires.py flow/eco/write_def.tcl flow/common/route_eco.tcl \
                    flow/midge_lane/flow.sdc flow/midge_lane/func.sdc $(LANE_STAMPS)/route \
                    $(LANE_RESULTS)/1_2_yosys.v $(ECOLANE_RESULTS)/1_2_yosys.v
+# The cut of eco1 adds 58.1 um2 of cones and frees 29.3 um2 of old cones
+# and 14.1 um2 of ADC hold chains. Gates with 350 ps of setup slack give up
+# 18 um2, which leaves room for the repair's buffers within 59% of the core.
+ECO_RECOVER_UM2   = 18
+ECO_RECOVER_SLACK = 350
 ECO_ROUTE_ORFS   = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_ROUTE_CORES),$(ECOLANE_ORFS)) \
-                     ECO_PLAN=$(ROOT)/$(ECOLANE_RESULTS)/eco_plan.tcl ECO_PREFIX=$(ECO) ECO_ROOT=$(ROOT)
+                     ECO_PLAN=$(ROOT)/$(ECOLANE_RESULTS)/eco_plan.tcl ECO_PREFIX=$(ECO) ECO_ROOT=$(ROOT) \
+                     ECO_SPEF=$(ROOT)/$(LANE_RESULTS)/6_final.spef \
+                     ECO_RECOVER_UM2=$(ECO_RECOVER_UM2) ECO_RECOVER_SLACK=$(ECO_RECOVER_SLACK)
 
 eco-lane-route: $(ECOLANE_STAMPS)/route
 $(ECOLANE_STAMPS)/route: $(ECOLANE_STAMPS)/synth FORCE
@@ -211,6 +218,7 @@ ECO_CHECKS  = $(MAKE) --no-print-directory signoff-checks \
                 LANE_VARIANT=$(ECO) MIDGE_VARIANT=$(ECO) \
                 LANE_VIEWS=$(ECOLANE_VIEWS) MIDGE_VIEWS=$(ECOMIDGE_VIEWS) MIDGE_TILE_VIEWS=$(ECOLANE_VIEWS) \
                 SIGNOFF_LOGS=build/signoff_logs_$(ECO) \
+                FOURSTATE="FOURSTATE_DESIGN=$(ECO_SRC)/designs/midge.json tests/fourstate/run.sh build/signoff_logs_$(ECO)/fourstate" \
                 LANE_SIGNOFF_OUT=$(ECO_SIGNOFF)/midge_lane MIDGE_SIGNOFF_OUT=$(ECO_SIGNOFF)/midge \
                 JOINED_SIGNOFF=$(ECO_SIGNOFF) JOINED_WORK=build/joined_ir_$(ECO) JOINED_CONFIG=signoff/midge_$(ECO).toml \
                 SIGNOFF_LANE="signoff run signoff/midge_lane_$(ECO).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/midge_lane" \

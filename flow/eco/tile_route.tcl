@@ -22,6 +22,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_frozen.odb
 
 global_route -start_incremental
 source $::env(ECO_ROOT)/flow/eco/cut.tcl
+source $::env(ECO_ROOT)/flow/eco/recover.tcl
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_cut.rpt
 foreach net $dead_nets {
     odb::dbNet_destroy $net

@@ -12,7 +12,8 @@ cd "$root"
 command -v iverilog >/dev/null || { echo "FOURSTATE FAIL: iverilog not found"; exit 1; }
 
 # RTL of both levels, with the clock gate cell's behaviour
-sources=$(python3 -c "import json; print(' '.join(json.load(open('designs/midge.json'))['files']))")
+design=${FOURSTATE_DESIGN:-designs/midge.json}
+sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 
 if ! iverilog -g2012 -o "$out/fourstate.vvp" -s midge_fourstate_tb \
        tests/models/ICGx1_ASAP7_75t_L.v $sources tests/fourstate/midge_fourstate_tb.v \

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. causes.rst  Timing loop lock misses separated by cause
+.. midge_loop_causes.rst  Timing loop lock misses separated by cause
 .. ============================================================================
 
 =====================================
