@@ -4,7 +4,7 @@
 
 # Included by the project Makefile after top.mk, whose settings it uses.
 
-.PHONY: signoff signoff-checks handoff handoff-check handoff-sdc-fault views-commit
+.PHONY: signoff signoff-checks handoff handoff-levels handoff-check handoff-sdc-fault views-commit
 
 LANE_FINAL  = $(LANE_RESULTS)/6_final.odb
 MIDGE_FINAL = $(MIDGE_RESULTS)/6_final.odb
@@ -199,7 +199,10 @@ endef
 # all three corners. The flow's constraints take the port budgets from
 # /opt/signoff/sdc.tcl, which a receiving flow does not have, so the hand-off
 # gets them resolved to figures for the released layout at each corner.
-handoff:
+handoff: handoff-levels
+	$(MAKE) --no-print-directory eco-handoff
+
+handoff-levels:
 	$(call handoff_level,midge_lane,$(LANE_VIEWS),$(LANE_FINAL),midge_lane.sdc,$(LANE_LIBS),$(LANE_TYPICAL_LIBS),$(LANE_FAST_LIBS))
 	$(call handoff_level,midge,$(MIDGE_VIEWS),$(MIDGE_FINAL),midge_func.sdc,$(MIDGE_SLOW_LIBS),$(MIDGE_TYPICAL_LIBS) $(MIDGE_TILE_VIEWS)/midge_lane_typical.lib,$(MIDGE_FAST_LIBS))
 	@cmp -s $(MIDGE_VIEWS)/midge_shift.sdc flow/midge/shift.sdc || \

@@ -417,7 +417,7 @@ def main():
                        and other_pins.get("CLK") == pins["CLK"] and register_key(name) in by_key)
         name = database_name(cell)
         emit("eco_register {%s} %s {%s} {%s}" % (name, master, nets.get(pins["QN"], database_net(pins["QN"]))[1],
-                                               " ".join("{%s}" % peer for peer in peers[:400])))
+                                               " ".join("{%s}" % peer for peer in peers)))
     register_outputs = {database_net(patched.cells[after[key][0]][1]["QN"])[1] for key in added}
     for target in sorted({target for kind, target in nets.values() if kind == "new"} - register_outputs):
         emit("eco_net {%s}" % target)

@@ -236,3 +236,16 @@ eco-signoff-checks:
 eco-views-commit:
 	$(MAKE) --no-print-directory views-commit VIEWS_COMMITTED=views/$(ECO) LANE_VARIANT=$(ECO) MIDGE_VARIANT=$(ECO) \
 	  LANE_VIEWS=$(ECOLANE_VIEWS) MIDGE_VIEWS=$(ECOMIDGE_VIEWS)
+
+# Hand-off views of the ECO'd levels, and their pins against the committed
+# views and the interface specification
+ECO_LEVELS = LANE_VARIANT=$(ECO) MIDGE_VARIANT=$(ECO) LANE_VIEWS=$(ECOLANE_VIEWS) MIDGE_VIEWS=$(ECOMIDGE_VIEWS) \
+             MIDGE_TILE_VIEWS=$(ECOLANE_VIEWS)
+
+.PHONY: eco-handoff eco-handoff-check
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff-levels $(ECO_LEVELS) HANDOFF_DIR=build/handoff_$(ECO) HANDOFF_LOGS=build/handoff_logs_$(ECO)
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(ECO_LEVELS) VIEWS_COMMITTED=views/$(ECO)
