@@ -62,5 +62,67 @@ which the sweep removes 269 from the database, because the new cones reuse
 3 Tile ECO run 1
 ================
 
-The results are given in section 4 of the README and in the sign-off run
-of signoff/midge_lane_eco1.toml.
+Tile ECO run 1 ran ``make eco-lane-route`` and ``make eco-lane-views`` on
+release 1.1's tile (tile run 8), at 6 threads, with 16,384 vectors in the
+cut. The re-run of the frozen route equalled the frozen 5_2_route.odb in
+all 37,016 nets. The cut and its repair went as follows.
+
+.. code-block:: text
+
+   ECO cut: 522 cells added (58.13 um2), 269 cells removed (29.28 um2)
+   ECO hold chains: 391 buffers replaced, 14.06 um2 recovered
+   ECO cut: 1092 nets to route
+   ECO recovery: 592 of 1465 candidates resized, 18.01 um2 freed
+   ECO first route: 0 router violations
+   ECO round 1: setup -126.3 ps, hold -3.5 ps, slew misses 1, capacitance misses 0
+   ECO round 2: setup -42.6 ps, hold 9.9 ps, slew misses 65, capacitance misses 0
+   ECO round 3: setup -34.4 ps, hold 10.1 ps, slew misses 0, capacitance misses 0
+   ECO final: setup 4.1 ps, hold 10.1 ps, slew misses 0, capacitance misses 0
+
+Its sign-off run failed on one register and on one size goal.
+
+.. code-block:: text
+
+   signoff run signoff/midge_lane_eco1.toml -j 6 --record --out build/signoff_eco1/midge_lane
+   FAIL  equiv        fail registers: 1 of 2843 registers' next states differ from the synthesised netlist: lms.refused_pending
+   FAIL  rtl          fail registers: 1 of 2960 registers' next states differ from the RTL: lms.refused_pending
+   FAIL  gatesim      final/test=registers, centroid, enables, limits: MISMATCH ... csr_rdata expected 0x32 got 0x0
+   FAIL  goals        fail nets_rerouted: 4879 (at most 3400)
+   SIGNOFF FAIL midge_lane_eco1 (not signed off): 25 passed; failed: gatesim, equiv, rtl, goals
+
+The cut joined the input of lms.refused_pending to an existing net whose
+values equalled the new function under all 16,384 vectors. The new
+function differs from that net only once the LMS hold has ended, a count
+of 895 out of 1,024, so few vectors reach it, and REJECT_COUNT then never
+counts. This is finding F5 of the design review, and equiv caught it as
+planned. With 262,144 vectors the cut builds the register's cone instead
+(474 cone cells, 37 inverters), which is now the default. The ECO has to be
+run again with it, which was not done in this session. The bound of 3,400
+rerouted nets was set before the run from the cut trial. The three repair
+rounds rerouted more nets than estimated, and the bound stays as set.
+
+The table below compares the ECO'd tile with release 1.1's tile (tile run
+8), both from their sign-off runs.
+
+==========================  ==================  ==================
+Figure                      Release 1.1         Tile ECO run 1
+==========================  ==================  ==================
+Setup, SS                   +8.9 ps             +4.1 ps
+Hold, FF                    +7.9 ps             +10.1 ps
+Worst slew                  253.6 ps            275.1 ps
+Cell area (sign-off)        4,870.06 um2        4,871.5 um2
+Utilization (floorplan)     58.98%              58.99%
+Power at the workload, TT   18.67 mW            19.34 mW
+Static drop, VDD            0.32%               0.31%
+Scan flip-flops traced      2,828               2,843
+Clock insertion, SS         236 to 267 ps       235.5 to 267.2 ps
+SLVT share                  13.1%               13.5%
+Cells added, removed        n/a                 712, 660
+Cells resized, moved        n/a                 642, 4
+Nets routed again           n/a                 4,879
+==========================  ==================  ==================
+
+The tile's abstract (LEF) of the ECO equals release 1.1's byte for byte.
+The own checks on the ECO'd tile ran by hand from the commands of
+flow/release.mk: the floorplan check passed (58.99%), the scan shift
+traced 2,843 of 2,843 flip-flops in 4 chains, and the clock check passed.

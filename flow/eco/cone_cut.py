@@ -277,7 +277,7 @@ def main():
     parser.add_argument("--plan", required=True, help="Tcl plan for tile_eco.tcl")
     parser.add_argument("--report", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="cell libraries, for the cell functions")
-    parser.add_argument("--vectors", type=int, default=16384)
+    parser.add_argument("--vectors", type=int, default=262144)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 

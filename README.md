@@ -22,12 +22,17 @@ SIGNOFF PASS with every own check passing. One weakness of the project's
 own stays listed below and in `signoff/pending`. The runs are recorded in
 `runs/`.
 
+Release 1.2, a functional ECO of the lane timing loop on release 1.1's
+routed tile, is in progress and not signed off. Its state and figures are
+given under "Release 1.2 (in progress)" below.
+
 ## Releases
 
 | Release | Commit | Sign-off run | State |
 |---|---|---|---|
 | 1.0 | ef4f116 (tag v1.0, build at ebde918, checks at c98ac6d) | release run 2 | signed off, superseded by 1.1 |
 | 1.1 | 3f13db7 (tag v1.1, build at d01953b, checks at 699a138) | release run 3 | signed off |
+| 1.2 | not released | none | ECO of the tile built, not signed off |
 
 A release is the commit that carries its README, pending list and run
 records. The build and check commits beside it are those of its release
@@ -74,6 +79,40 @@ taps, fillers, decaps and tie cells left out. The sign-off figure
 1.1, 26,009 in 1.0). The tile is unchanged: its views are byte-equal to
 release 1.0's, and its GDS and SPEF differ only in the dates of their
 headers.
+
+## Release 1.2 (in progress)
+
+Release 1.2 is a functional ECO of the lane timing loop, made on release
+1.1's routed tile and taken by release 1.1's routed top without a change of
+its own (doc/loop_eco.rst). The residual window is made STEP + 1 wide and
+leads the drift beyond FREQ 16, returning within FREQ 8, and LMS is held
+for 895 cycles after reset. The model grid locks 539 of 558 points against
+426 for release 1.1 (loop analysis, section 5), so the lock target is not
+met and `loop_stability` stays listed. The frozen RTL, model, bench, cases
+and flow are unchanged, and `make` still builds and checks release 1.1.
+
+`eco/eco1` holds the patches of the RTL, the model, the case generators and
+the benches. `make eco-src` applies them to a copy in build/eco1/src, where
+the model writes the expectations of every run again. `make eco` then
+synthesizes the patched RTL, runs the frozen tile's route again in one
+session (which must equal the frozen route in every net), cuts the changed
+cones in (flow/eco/cone_cut.py, flow/eco/cut.tcl), recovers area
+(flow/eco/recover.tcl), runs the frozen routed repair stage and writes GDS
+and views of both levels. `make eco-signoff-checks` runs the release's
+checks on the ECO'd levels with signoff/midge_lane_eco1.toml and
+signoff/midge_eco1.toml, and `make signoff` runs all of this after
+release 1.1's build and checks.
+
+Tile ECO run 1 (runs/midge_lane_eco.rst) met timing, area and every layout
+check: setup +4.1 ps, hold +10.1 ps, utilization 58.99%, drc, lvs,
+routing and frozen pass. It is not signed off. The cut reused a net for the
+input of lms.refused_pending that 16,384 random vectors could not tell
+from the new function, so REJECT_COUNT never counts in the ECO'd netlist,
+and equiv, rtl and gatesim fail on that register. With 262,144 vectors,
+now the default, the cut builds that cone, and the ECO has to be run again.
+Its 4,879 rerouted nets also exceed the bound of 3,400 set before the run.
+Both benches pass on the patched RTL with 0 mismatches against the model,
+and the tile's mutants catch 29 of 30. No release run of 1.2 was made.
 
 ## RTL freeze
 
@@ -198,11 +237,17 @@ Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Open items
 
-Both levels are signed off. One weakness found by the project's own runs
-stays in `signoff/pending` with its figures, under a key of the project's
-own.
+Release 1.1's levels are signed off. The open items stand in
+`signoff/pending` with their figures.
 
-- `loop_stability`: a start-up order (LMS off until the loop has locked, slicer level 28) locked at +100 and -100 ppm in every RTL bench run (integration notes, section on start-up); the model grid still false-locks or misses at -100 ppm for some CODE_STEP and CODE_LATENCY pairs and for latencies of 24 and more. The start-up order was run on the tile bench only. The bench is held as released, so it has not been run through the top bench's management packets.
+- `loop_stability`: release 1.2's fix locks 539 of 558 points of the model grid (426 in release 1.1). Single seeds at -100 ppm with latencies of 8 or more, step 1 at latencies 1 to 5 and step 6 at latency 26 at +100 ppm still miss, and at 40 ppm 55 of 60 sampled points lock against 57 in release 1.1. Three fixes were run (timing loop ECO, section 3.3). The lock target is not met, so release 1.2 will not be signed off against it.
+- `midge_lane_eco1:equiv`, `rtl` and `gatesim`: tile ECO run 1 has a wrong cone at lms.refused_pending (see Release 1.2 above). The ECO is to be run again with 262,144 vectors in the cut.
+- `midge_lane_eco1:goals:nets_rerouted`: 4,879 nets routed again in tile ECO run 1 against a bound of 3,400.
+- The top's ECO configuration is judged after the tile's. Its run on tile ECO run 1 is recorded in runs/midge_lane_eco.rst.
+
+The items below are those of release 1.1.
+
+- Release 1.1's start-up order was run on the tile bench only. Release 1.2's patched top bench runs it through management packets (top bench `+test=lock`, all eight lanes locked at +100 and -100 ppm).
 
 `top_hold_buffers` has left the list: the top holds 1,948 hold cells in
 release 1.1, against 7,123 in release 1.0 and the aim of at most 3,561
@@ -212,9 +257,14 @@ on scan chain paths into the register tree of the west column and the
 monitor clock gates, whose registers spread from 15 to 91 ps after the
 mean at SS. That tree was not changed in this release.
 
+In the hold trials of release 1.1 (record Hold buffers fixed at their
+cause), the global-route step of the chosen trial left 146 cells named as
+hold buffers while its log printed 89 inserted. The difference was not
+traced and stays a known gap.
+
 Checks that judged nothing: the sign-off command's antenna check reads not
 applicable on both levels, because ASAP7 has no antenna rules, and its
 fault check reads not applicable, because the project configures no
-faults. Its frozen check reads not applicable, since no ECO freezes a
-design. The lock check compared the locked limits and bench in release
+faults. Its frozen check reads not applicable on release 1.1's levels,
+which no ECO freezes, and passed on tile ECO run 1. The lock check compared the locked limits and bench in release
 run 3 and passed.
