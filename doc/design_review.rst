@@ -134,7 +134,7 @@ work. Its findings and their coverage are listed below.
    * - E4
      - High
      - A false lock near -22/64 UI follows LMS adapting during acquisition, which none of the phase-split candidates touches.
-     - LMS adapting during acquisition is separated as a cause in the model (LMS held), and the fix holds LMS in hardware for 895 cycles after reset and after a write of CODE_STEP or CODE_LATENCY.
+     - LMS adapting during acquisition is separated as a cause in the model (LMS held), and the fix holds LMS in hardware for 895 cycles after reset.
      - Record of the lock misses by cause, the model grid of the timing loop ECO (section 3.3), and the patched benches' lock runs.
    * - E5
      - Medium
@@ -174,17 +174,17 @@ Its findings are listed below.
      - High
      - One delay cell in place of two or three BUFx2 at each ADC input may miss hold at FF, setup at SS or slew.
      - The routed repair stage repairs any miss on the extracted wires, and the sign-off of the ECO'd tile judges them.
-     - Slack and electrical checks of signoff/midge_lane_eco1.toml, and the floorplan check's utilization.
+     - Slack and electrical checks of signoff/midge_lane_eco1.toml (tile ECO run 1: setup +4.1 ps, hold +10.1 ps, worst slew 275.1 ps), and the floorplan check's utilization (58.99%).
    * - F5
      - Medium
      - A net that differs only for rare values (settle at 895) can pass 4,096 random vectors and be reused.
      - The cut uses 16,384 vectors, and equiv proves the ECO'd netlist against the patched synthesis, so a wrong reuse fails sign-off.
-     - equiv of signoff/midge_lane_eco1.toml.
+     - equiv of signoff/midge_lane_eco1.toml. In tile ECO run 1 it found one such net, at lms.refused_pending, and the cut now uses 262,144 vectors. Open until the ECO is run again.
    * - F6
      - Medium
      - The frozen wires survive only if the routed repair stage runs in the session that routed again, and a re-route that differs has no fallback.
      - tile_route.tcl runs the frozen route, the cut and the routed repair stage in one session. make stops when the re-route differs from the frozen route in any net.
-     - The comparison in make eco-lane-route (0 nets differ).
+     - The comparison in make eco-lane-route (0 of 37,016 nets differ in tile ECO run 1).
    * - F7
      - Medium
      - A hold that restarts on writes of CODE_STEP or CODE_LATENCY can last for ever under repeated writes, and its other triggers are unspecified.

@@ -180,6 +180,15 @@ by two or three BUFx2 in series (391 cells, 28.5 um2), and one delay cell
 (HB3xp67 for two, HB4xp67 for three) takes the place of each chain, which
 frees 14.1 um2. The routed repair stage checks hold on those inputs again.
 
+The cut of the synthesized fix adds 58.1 um2 of cones, since synthesis
+maps the changed logic anew and only 160 nets of the old cones (and 36
+through an inverter) could be reused, and it removes 29.3 um2. Gates with
+at least 350 ps of setup slack and at most two loads are therefore swapped
+to the narrower cell of the same function and threshold voltage (XNOR2,
+XOR2, OAI21, NOR2 and NAND2 to their xp sizes) until 18 um2 are freed
+(``flow/eco/recover.tcl``, 592 gates). Tile ECO run 1 routed at 58.99% of
+the core.
+
 5 ECO method
 ============
 
