@@ -126,3 +126,43 @@ The tile's abstract (LEF) of the ECO equals release 1.1's byte for byte.
 The own checks on the ECO'd tile ran by hand from the commands of
 flow/release.mk: the floorplan check passed (58.99%), the scan shift
 traced 2,843 of 2,843 flip-flops in 4 chains, and the clock check passed.
+
+4 Top with tile ECO run 1
+=========================
+
+The top's routed database of release 1.1 (top run 6) was finished again
+with tile ECO run 1's views (``make eco-midge-views``, 12 threads). The
+tile's abstract is unchanged, so the top's finished database equals
+release 1.1's, and only its merged GDS and the tile's timing differ. Its
+sign-off run passed 27 checks, including slack, clocks, electrical,
+routing, drc, lvs, rtl, bench, coverage and mutants.
+
+.. code-block:: text
+
+   signoff run signoff/midge_eco1.toml -j 12 --record --out build/signoff_eco1/midge
+   ERROR frozen       error run: frozen.start is the final layout itself
+   ERROR power        error run: macro.report: there is no file build/signoff_eco1/midge_lane/report.json
+   ERROR ir           error run: macro.report: there is no file build/signoff_eco1/midge_lane/report.json
+   ERROR levels       error run: macro.report: there is no file build/signoff_eco1/midge_lane/report.json
+   SIGNOFF FAIL midge_eco1 (not signed off): 27 passed; failed: frozen, power, ir, levels
+
+The run was started before the tile's sign-off run had written its
+report, which the levels, power and ir checks read when they start. The
+frozen start was the finished database of release 1.1, which equals the
+ECO's and is refused, and it is now release 1.1's routed 5_route.odb.
+Those four checks were run again after the tile's run (section 5).
+
+The project's own checks on the ECO'd levels ran by hand with the
+commands of flow/release.mk. They all passed.
+
+==========================  ================================================
+Check                       Result
+==========================  ================================================
+Scan shift, top             26,805 of 26,805 flip-flops traced in 37 chains
+Flat timing, both levels    func SS setup +4.1 ps, hold +24.8 ps; func FF
+                            hold +10.0 ps; shift passes at SS and FF
+Floorplan, top and tile     pass (tile 58.99%)
+Four-state reset, top       pass, patched RTL
+==========================  ================================================
+
+IR maps and the joined-grid run were not made on the ECO'd levels.

@@ -23,11 +23,13 @@ gds   = "build/midge/eco1.final.gds"
 
 # The top's own RTL is unchanged, and only the tile's function changes. The
 # top's netlist, placement, clock tree, pins and outline are kept from
-# release 1.1's routed top, which takes the ECO'd tile's views. Its wires
+# release 1.1's routed top before finishing (5_route.odb), which takes the
+# ECO'd tile's views. Its finished database equals release 1.1's, which
+# the check refuses as a start. Its wires
 # are left out of the list, since the tile's abstract is unchanged and the
 # top is not routed again.
 [frozen]
-start  = "build/midge/results/asap7/midge/base/6_final.odb"
+start  = "build/midge/results/asap7/midge/base/5_route.odb"
 keep   = ["netlist", "placement", "clock_tree", "pins", "outline"]
 reason = "the tile's timing loop ECO changes no cell, pin or wire of the top"
 
