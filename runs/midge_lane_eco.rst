@@ -166,3 +166,25 @@ Four-state reset, top       pass, patched RTL
 ==========================  ================================================
 
 IR maps and the joined-grid run were not made on the ECO'd levels.
+
+5 Sign-off runs after the pending rows
+======================================
+
+With the tile's misses listed in signoff/pending, the tile's sign-off run
+was made again, and then the four checks of the top that had not run.
+
+.. code-block:: text
+
+   signoff run signoff/midge_lane_eco1.toml -j 6 --record --out build/signoff_eco1/midge_lane
+   SIGNOFF OPEN midge_lane_eco1 (not signed off): 25 passed; open: gatesim, equiv, rtl, goals
+
+   signoff run signoff/midge_eco1.toml --only levels,power,ir,frozen -j 12 --out build/signoff_eco1/midge_partial
+   PASS  frozen       5 of 5 items passed
+   PASS  power        167.9 mW on the run test=workload, each midge_lane with the 19.34 mW of its own run
+   PASS  ir           1.0084 % and 1.0726 % (at most 1.8)
+   OPEN  levels       midge_lane: build/signoff_eco1/midge_lane/report.json says OPEN
+
+The top with the ECO'd tile therefore passes every check but levels, which
+stays open on the tile's open items. Against release 1.1 the whole block's
+power rises from 162.47 to 167.9 mW, since each tile's workload power rises
+from 18.67 to 19.34 mW.

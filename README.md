@@ -111,8 +111,12 @@ from the new function, so REJECT_COUNT never counts in the ECO'd netlist,
 and equiv, rtl and gatesim fail on that register. With 262,144 vectors,
 now the default, the cut builds that cone, and the ECO has to be run again.
 Its 4,879 rerouted nets also exceed the bound of 3,400 set before the run.
-Both benches pass on the patched RTL with 0 mismatches against the model,
-and the tile's mutants catch 29 of 30. No release run of 1.2 was made.
+The top with the ECO'd tile passes every check but levels, which stays
+open on the tile (power 167.9 mW against 162.47, drop 1.01% and 1.07%),
+and the own checks pass on both ECO'd levels (scan, flat timing, floorplan,
+clocks of the tile, four-state). Both benches pass on the patched RTL with
+0 mismatches against the model, and the tile's mutants catch 29 of 30. No
+release run of 1.2 was made.
 
 ## RTL freeze
 
@@ -243,7 +247,7 @@ Release 1.1's levels are signed off. The open items stand in
 - `loop_stability`: release 1.2's fix locks 539 of 558 points of the model grid (426 in release 1.1). Single seeds at -100 ppm with latencies of 8 or more, step 1 at latencies 1 to 5 and step 6 at latency 26 at +100 ppm still miss, and at 40 ppm 55 of 60 sampled points lock against 57 in release 1.1. Three fixes were run (timing loop ECO, section 3.3). The lock target is not met, so release 1.2 will not be signed off against it.
 - `midge_lane_eco1:equiv`, `rtl` and `gatesim`: tile ECO run 1 has a wrong cone at lms.refused_pending (see Release 1.2 above). The ECO is to be run again with 262,144 vectors in the cut.
 - `midge_lane_eco1:goals:nets_rerouted`: 4,879 nets routed again in tile ECO run 1 against a bound of 3,400.
-- The top's ECO configuration is judged after the tile's. Its run on tile ECO run 1 is recorded in runs/midge_lane_eco.rst.
+- `midge_eco1`: levels stays open on the tile's open items. Every other check passed on tile ECO run 1 (runs/midge_lane_eco.rst).
 
 The items below are those of release 1.1.
 
