@@ -235,6 +235,7 @@ Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 | `tb/` | Tile and top benches |
 | `tests/` | Bench cases (generated), own checks, CI script |
 | `flow/` | Constraints by mode and flow scripts of both levels |
+| `eco/` | Patches of the timing loop ECO (release 1.2) and its model grid and cause scripts; the ECO's flow scripts are in `flow/eco/` |
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `doc/` | Specification, interface, verification, loop analysis, design review |
 | `runs/` | Runs table, run records, layout pictures and IR maps |
