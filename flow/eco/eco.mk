@@ -83,19 +83,27 @@ $(ECOLANE_STAMPS)/synth: $(ECO_STAMPS)/src FORCE
 # frozen 5_2_route.odb net for net.
 ECO_ROUTE_CORES  = 6
 ECO_OPENROAD     = $(OPENROAD) -no_init -no_splash -threads $(ECO_ROUTE_CORES) -exit
-ECO_ROUTE_INPUTS = flow/eco/cone_cut.py flow/eco/cut.tcl flow/eco/recover.tcl flow/eco/tile_route.tcl flow/eco/dump_db.tcl \
+ECO_ROUTE_INPUTS = flow/eco/cone_cut.py flow/eco/cut.tcl flow/eco/recover.tcl flow/eco/repair_cut.tcl flow/eco/tile_route.tcl flow/eco/dump_db.tcl \
                    flow/eco/compare_wires.py flow/eco/write_def.tcl flow/common/route_eco.tcl \
                    flow/midge_lane/flow.sdc flow/midge_lane/func.sdc $(LANE_STAMPS)/route \
                    $(LANE_RESULTS)/1_2_yosys.v $(ECOLANE_RESULTS)/1_2_yosys.v
-# The cut of eco1 adds 58.1 um2 of cones and frees 29.3 um2 of old cones
+# The cut of eco1 adds 58.5 um2 of cones and frees 28.7 um2 of old cones
 # and 14.1 um2 of ADC hold chains. Gates with 350 ps of setup slack give up
-# 18 um2, which leaves room for the repair's buffers within 59% of the core.
-ECO_RECOVER_UM2   = 18
-ECO_RECOVER_SLACK = 350
+# 21 um2, which leaves room within 59% of the core for the buffers of the
+# cut's repair (43 buffers, about 3.5 um2, in a trial) and of the routed
+# rounds. A narrowed cell keeps its output and loads at 240 ps of slew or
+# less, below the frozen tile's worst of 253.6 ps. The cut's repair keeps
+# 20 ps on estimated wires, since the worst new path read 34 ps worse
+# routed (126 ps in tile ECO run 1) than estimated (92 ps in the trial).
+ECO_RECOVER_UM2       = 21
+ECO_RECOVER_SLACK     = 350
+ECO_RECOVER_SLEW      = 240
+ECO_CUT_SETUP_MARGIN  = 20
 ECO_ROUTE_ORFS   = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_ROUTE_CORES),$(ECOLANE_ORFS)) \
                      ECO_PLAN=$(ROOT)/$(ECOLANE_RESULTS)/eco_plan.tcl ECO_PREFIX=$(ECO) ECO_ROOT=$(ROOT) \
                      ECO_SPEF=$(ROOT)/$(LANE_RESULTS)/6_final.spef \
-                     ECO_RECOVER_UM2=$(ECO_RECOVER_UM2) ECO_RECOVER_SLACK=$(ECO_RECOVER_SLACK)
+                     ECO_RECOVER_UM2=$(ECO_RECOVER_UM2) ECO_RECOVER_SLACK=$(ECO_RECOVER_SLACK) \
+                     ECO_RECOVER_SLEW=$(ECO_RECOVER_SLEW) ECO_CUT_SETUP_MARGIN=$(ECO_CUT_SETUP_MARGIN)
 
 eco-lane-route: $(ECOLANE_STAMPS)/route
 $(ECOLANE_STAMPS)/route: $(ECOLANE_STAMPS)/synth FORCE

@@ -8,8 +8,9 @@
 # a database read from disk in full. The frozen tile's route is therefore
 # run again first, with the frozen thread count, and written as
 # 5_2_frozen.odb, which make compares with the frozen 5_2_route.odb. The
-# cut follows, and then the frozen routed repair stage, whose first route
-# in this session takes the changed nets alone.
+# cut, the area recovery and the cut's repair follow, and then the frozen
+# routed repair stage, whose first route in this session takes the
+# changed nets alone.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
@@ -23,6 +24,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_frozen.odb
 global_route -start_incremental
 source $::env(ECO_ROOT)/flow/eco/cut.tcl
 source $::env(ECO_ROOT)/flow/eco/recover.tcl
+source $::env(ECO_ROOT)/flow/eco/repair_cut.tcl
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_cut.rpt
 foreach net $dead_nets {
     odb::dbNet_destroy $net
