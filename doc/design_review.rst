@@ -194,12 +194,12 @@ Its findings are listed below.
      - Medium
      - window_low + STEP + 1 overflows a 5-bit compare, (L + 3) wraps for L of 29 to 31, and CODE_LATENCY 0 is not run.
      - The bounds are formed and compared in 10 bits signed, and (L + 3) in 6 bits. CODE_STEP 0 acts as 1, as in release 1.1.
-     - Every tile and top bench run compares the RTL with the model at every edge. CODE_LATENCY 0 and CODE_STEP above 6 with drift were not run and stay listed.
+     - Every tile and top bench run compares the RTL with the model at every edge. CODE_LATENCY 0 with drift was run on the model (record Model grid on new seeds): it locks at neither offset in either release and stays listed. CODE_STEP above 6 with drift was not run and stays listed.
    * - F9
      - Medium
      - The hold length rests on a difference of 2 points on three seeds.
      - The length is the shortest that leaves the workload run without a wrong decision (767 and 895 do, 511 does not), and 895 locked more points than 767.
-     - Model grid and workload run (timing loop ECO, section 3.3). Held-out seeds were not run.
+     - Model grid and workload run (timing loop ECO, section 3.3). On three seeds that no earlier run used, the fix with the hold of 895 locks 544 of 558 points against 441 for release 1.1 (record Model grid on new seeds); other hold lengths were not run on them.
    * - F10
      - Low
      - Exceptions that treat register outputs as static would hide the new paths.

@@ -261,3 +261,9 @@ same order and seeds. The grid target, every point locked, is not met.
 The misses are single seeds at -100 ppm with latencies of 8 or more, step 1
 at latencies 1 to 5 and step 6 at latency 26 at +100 ppm. They stay listed
 under loop_stability.
+
+The same grid on three seeds that no earlier run used (record Model grid
+on new seeds) locks 544 of 558 points with release 1.2 and 441 with
+release 1.1, so the gain does not rest on the seeds that the fix was
+chosen on. CODE_LATENCY 0, where pend is always 0, locks at neither +100
+nor -100 ppm in either release, and stays outside the target's grid.

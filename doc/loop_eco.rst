@@ -180,14 +180,20 @@ by two or three BUFx2 in series (391 cells, 28.5 um2), and one delay cell
 (HB3xp67 for two, HB4xp67 for three) takes the place of each chain, which
 frees 14.1 um2. The routed repair stage checks hold on those inputs again.
 
-The cut of the synthesized fix adds 58.1 um2 of cones, since synthesis
-maps the changed logic anew and only 160 nets of the old cones (and 36
-through an inverter) could be reused, and it removes 29.3 um2. Gates with
-at least 350 ps of setup slack and at most two loads are therefore swapped
-to the narrower cell of the same function and threshold voltage (XNOR2,
-XOR2, OAI21, NOR2 and NAND2 to their xp sizes) until 18 um2 are freed
-(``flow/eco/recover.tcl``, 592 gates). Tile ECO run 1 routed at 58.99% of
-the core.
+The cut of the synthesized fix adds 58.5 um2 of cones, since synthesis
+maps the changed logic anew and only part of the old cones' nets could be
+reused, and it removes 28.7 um2. Gates with at least 350 ps of setup slack
+and at most two loads are therefore swapped to the narrower cell of the
+same function and threshold voltage (``flow/eco/recover.tcl``). Tile ECO
+run 1 swapped XNOR2, XOR2, OAI21, NOR2 and NAND2 to their xp sizes until
+18 um2 were freed (592 gates), and routed at 58.99% of the core. Each
+swapped gate's nets are routed again, and these were a third of the nets
+that run 1 routed again. From tile ECO run 3 on, buffers, inverters,
+AOI21, OAI22 and two-input AND and OR gates are candidates as well, the
+gates that free the most area for each net routed again go first, a swap
+that leaves more than 240 ps of slew at the gate's output or loads is
+undone, and 21 um2 are freed, which leaves room for the buffers of the
+cut's repair (section 5, step 4).
 
 5 ECO method
 ============
@@ -203,7 +209,7 @@ again, and build/eco1/changed_runs.txt lists the runs whose files change.
    files.synth.
 2. ``flow/eco/cone_cut.py`` compares every register input, clock gate
    input and output port of the frozen and the patched netlist by their
-   values under 16,384 random vectors at registers, ports and constants of
+   values under 262,144 random vectors at registers, ports and constants of
    the same name. The flat synthesis renumbers every gate and net, so
    nothing else is matched by name. The cones of the endpoints that differ
    are copied from the patched netlist with the prefix ``eco1_``, down to
@@ -220,7 +226,13 @@ again, and build/eco1/changed_runs.txt lists the runs whose files change.
    the new cells next to their logic with every other cell locked, clocks
    each new flip-flop from the leaf of the nearest register on its clock,
    and puts it in the scan chain ahead of the nearest scan flip-flop.
-4. The frozen routed repair stage (``flow/common/route_eco.tcl``) then
+4. From tile ECO run 3 on, ``flow/eco/repair_cut.tcl`` repairs slew and
+   setup before the first route, on wires estimated from placement, to a
+   setup margin of 20 ps. The new cones come from synthesis with no gate
+   sized for its wire, and in run 1 the first route left the new paths
+   into ``loop.code`` and ``loop.pending`` 126 ps short, which took three
+   repair rounds, each routing again.
+5. The frozen routed repair stage (``flow/common/route_eco.tcl``) then
    routes the changed nets, extracts, and repairs slew, fanout, setup and
    hold on the changed logic, with the fanout limit of 64 on every net that
    gained loads. GDS and views follow as for release 1.1.
