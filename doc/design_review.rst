@@ -194,7 +194,7 @@ Its findings are listed below.
      - Medium
      - window_low + STEP + 1 overflows a 5-bit compare, (L + 3) wraps for L of 29 to 31, and CODE_LATENCY 0 is not run.
      - The bounds are formed and compared in 10 bits signed, and (L + 3) in 6 bits. CODE_STEP 0 acts as 1, as in release 1.1.
-     - Every tile and top bench run compares the RTL with the model at every edge. CODE_LATENCY 0 with drift was run on the model (record Model grid on new seeds): it locks at neither offset in either release and stays listed. CODE_STEP above 6 with drift was not run and stays listed.
+     - Every tile and top bench run compares the RTL with the model at every edge. CODE_LATENCY 0 with drift was run on the model (record Model grid on new seeds): it locks at neither offset in either release and stays listed. CODE_STEP 7 to 15 with drift was run on the model too: release 1.2 locks 506 of 837 points against 289, but 156 against 227 at +100 ppm, which stays listed.
    * - F9
      - Medium
      - The hold length rests on a difference of 2 points on three seeds.

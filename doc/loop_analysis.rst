@@ -267,3 +267,6 @@ on new seeds) locks 544 of 558 points with release 1.2 and 441 with
 release 1.1, so the gain does not rest on the seeds that the fix was
 chosen on. CODE_LATENCY 0, where pend is always 0, locks at neither +100
 nor -100 ppm in either release, and stays outside the target's grid.
+With CODE_STEP 7 to 15, outside the grid as well, release 1.2 locks 506 of
+837 points against 289, but at +100 ppm it locks 156 against 227: steps 8
+to 11 with latencies above about 20 lock in release 1.1 and not in 1.2.

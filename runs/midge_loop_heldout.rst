@@ -9,8 +9,9 @@ Model grid on new seeds
 The grid of the loop analysis (section 5) was run with three seeds that no
 earlier grid, trial or choice of the fix used (0x5EED0001, 0x5EED0002,
 0x5EED0003), on the patched model of release 1.2 and on the frozen model
-of release 1.1, with the specification's start-up order. CODE_LATENCY 0,
-outside the grid, was run on both models with the grid's own seeds. The
+of release 1.1, with the specification's start-up order. CODE_LATENCY 0
+and CODE_STEP 7 to 15, outside the grid, were run on both models with the
+grid's own seeds. The
 tables below are the output of eco/eco1/loop_grid.py, cut to the summary
 lines where the full table adds nothing.
 
@@ -132,7 +133,118 @@ Release 1.1:
      0 ppm     0 of 6 points
      -100 ppm  0 of 6 points
 
-5 Reading
+5 CODE_STEP 7 to 15
+===================
+
+CODE_STEP is a 4-bit field, and the grid of the target covers steps 1 to
+6. Steps 7 to 15 were run on both models with the grid's own seeds:
+
+.. code-block:: text
+
+   python3 eco/eco1/loop_grid.py --model-dir build/eco1/src/model --jobs 3 --steps 7,8,9,10,11,12,13,14,15
+   python3 eco/eco1/loop_grid.py --model-dir model --jobs 3 --steps 7,8,9,10,11,12,13,14,15
+
+Release 1.2:
+
+.. code-block:: text
+
+   model build/eco1/src/model, order current, 5000 cycles, 2511 runs in 693 s
+
+   +100 ppm, seeds locked of 3 ('.' all)
+     LAT      1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+     STEP 7   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 8   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  2  1  1  .  2  .  0  1  1  .  0  0  0
+     STEP 9   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  0  0  0  0  0  0  0  0  0  0  0
+     STEP 10   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  1  0  0  0  0  0  0  0
+     STEP 11   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  1  1  0  0  0  0
+     STEP 12   .  2  .  .  2  .  2  .  .  .  .  .  .  .  2  .  .  .  .  .  .  .  .  .  .  .  .  2  2  1  0
+     STEP 13   0  1  1  .  1  0  2  .  .  2  .  .  .  .  2  0  .  2  2  .  2  2  .  2  .  .  .  1  1  .  .
+     STEP 14   0  0  0  0  0  0  0  0  0  0  0  0  0  1  0  0  1  0  0  2  0  2  2  2  0  2  1  1  0  0  0
+     STEP 15   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+
+   0 ppm, seeds locked of 3 ('.' all)
+     LAT      1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+     STEP 7   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 8   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 9   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 10   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 11   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 12   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 13   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 14   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 15   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+
+   -100 ppm, seeds locked of 3 ('.' all)
+     LAT      1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+     STEP 7   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  1  1  0  .  .  2  2  1  0  0  0
+     STEP 8   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  2  .  .  0  0  0  1  0  0  0  0
+     STEP 9   .  .  .  .  .  .  .  .  .  .  .  .  .  .  1  2  2  2  1  1  1  0  0  2  1  0  0  0  0  0  0
+     STEP 10   .  .  .  .  .  .  2  .  2  1  2  2  0  1  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 11   .  .  .  .  2  1  2  .  2  .  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 12   .  .  1  1  0  0  0  1  1  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 13   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 14   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 15   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+
+   points locked with every seed: 506 of 837
+   runs locked: 1629 of 2511
+     +100 ppm  156 of 279 points
+     0 ppm     279 of 279 points
+     -100 ppm  71 of 279 points
+   first seed, latencies 1,2,4,6,8,12,16,24,31, +100 and -100 ppm: 90 of 162 runs
+   latest lock: 3912 cycles after release
+
+Release 1.1:
+
+.. code-block:: text
+
+   model model, order current, 5000 cycles, 2511 runs in 679 s
+
+   +100 ppm, seeds locked of 3 ('.' all)
+     LAT      1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+     STEP 7   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 8   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 9   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 10   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 11   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  1  1  2  .  .  2  .  .
+     STEP 12   .  .  .  .  .  .  .  2  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  2  0  0  0  0  0
+     STEP 13   2  2  2  1  .  .  2  .  .  .  2  2  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  0  0  0
+     STEP 14   0  0  0  1  2  .  .  2  2  .  .  2  1  2  .  .  .  2  .  .  .  .  .  .  .  .  .  .  .  .  2
+     STEP 15   0  0  0  0  1  0  1  0  0  0  1  2  1  2  2  1  2  .  .  .  .  .  .  2  .  .  .  .  .  .  .
+
+   0 ppm, seeds locked of 3 ('.' all)
+     LAT      1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+     STEP 7   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 8   .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+     STEP 9   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 10   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 11   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 12   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 13   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 14   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 15   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+
+   -100 ppm, seeds locked of 3 ('.' all)
+     LAT      1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+     STEP 7   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 8   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 9   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 10   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 11   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 12   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 13   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 14   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+     STEP 15   0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0  0
+
+   points locked with every seed: 289 of 837
+   runs locked: 923 of 2511
+     +100 ppm  227 of 279 points
+     0 ppm     62 of 279 points
+     -100 ppm  0 of 279 points
+   first seed, latencies 1,2,4,6,8,12,16,24,31, +100 and -100 ppm: 69 of 162 runs
+   latest lock: 3854 cycles after release
+
+6 Reading
 =========
 
 On the new seeds release 1.2 locks 544 of 558 points (1,656 of 1,674
@@ -145,3 +257,11 @@ never keeps the steps in flight. Neither release locks at +100 or -100
 ppm; at 0 ppm release 1.2 locks 5 of the 6 steps with every seed and
 release 1.1 none. CODE_LATENCY 0 is outside the grid of the lock target
 (1 to 31) and stays listed as a known weakness.
+
+Above the grid's steps, release 1.2 locks 506 of 837 points and release
+1.1 289. Release 1.2 locks every point at 0 ppm (release 1.1: 62) and 71
+at -100 ppm (release 1.1: none), but 156 at +100 ppm against 227: with
+steps 8 to 11 and latencies above about 20, release 1.1 locks at +100 ppm
+and release 1.2 does not. The cause was not traced. Steps above 6 are
+outside the target's grid, and this loss stays listed as a known
+weakness.
