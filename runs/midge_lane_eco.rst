@@ -10,8 +10,8 @@ The ECO of release 1.2 changes the tile's timing loop on release 1.1's
 routed tile (tile run 8). It is made by ``make eco-lane-route`` and the
 stages after it (flow/eco/eco.mk), from the patched copy of the sources
 that ``make eco-src`` writes. The method is given in the timing loop ECO,
-section 5. This record covers the trials that decided the method and the
-ECO run that the release uses (tile ECO run 1).
+section 5. This record covers the trials that decided the method, tile
+ECO run 1 and its failures, and tile ECO run 3, which the release uses.
 
 1 Router state
 ==============
@@ -188,3 +188,128 @@ The top with the ECO'd tile therefore passes every check but levels, which
 stays open on the tile's open items. Against release 1.1 the whole block's
 power rises from 162.47 to 167.9 mW, since each tile's workload power rises
 from 18.67 to 19.34 mW.
+
+6 Rerouted nets of tile ECO run 1
+=================================
+
+``flow/eco/reroute_kinds.py`` sorts the nets whose routing differs between
+the start and the final DEF that the frozen check writes (frozen/start.def
+and frozen/final.def of the sign-off run). On tile ECO run 1:
+
+.. code-block:: text
+
+   python3 flow/eco/reroute_kinds.py start.def final.def
+   nets 37016 and 37068: 3873 routed differently, 562 added, 510 removed
+     a resized cell on the net          1646
+     same pins and cells, wires moved   1639
+     connections changed                588
+
+Of the 642 resized cells, 592 were narrowed by the area recovery, whose
+XNOR2, XOR2, OAI21, NOR2 and NAND2 touch three or four nets each. 1,639
+nets kept every pin and cell and were moved by the detailed router around
+the changed cells. The bound of 3,400 counted the cut and the narrowed
+cells and left these moves out. The script fails on a file that has no
+NETS or COMPONENTS section (seen with start.v).
+
+7 Tile ECO run 2 (stopped) and the changes for run 3
+====================================================
+
+Tile ECO run 2 started with the 262,144-vector cut. Its cut gave 526
+cells added (58.47 um2) and 264 removed (28.66 um2), with 474 cone cells,
+37 inverters and 162 reused nets (eco_cut.rpt). It was stopped by hand in
+the area recovery, after the cut, for the two changes below, which trials
+on its cut (on 5_2_frozen.odb, in a scratch session) had decided.
+
+- Area recovery (``flow/eco/recover.tcl``): buffers, inverters, AOI21,
+  OAI22 and two-input AND and OR gates join the candidates, which are
+  taken by the area they free for each net that is routed again, and a
+  swap that leaves more than 240 ps of slew at the output or a load is
+  undone. The trial freed 18 um2 with 436 cells against 592.
+- The cut's repair (``flow/eco/repair_cut.tcl``): on wires estimated from
+  placement the new paths into loop.code and loop.pending missed setup by
+  up to 92 ps (94 with the platform's clock wires), on the path from
+  loop.proportional through the new window compare to loop.code[7], where
+  one new AOI21 drove 18 loads at 188 ps of slew. Repair of setup before
+  the first route reached +11 ps with 43 buffers and 18 resized cells at a
+  margin of 10 ps. Kept to unchanged cells and nets by dont_touch, the
+  repair stopped with ODB-0373 and RSZ-3006, so it runs without.
+
+The recovery target rose from 18 to 21 um2 to hold the cut's repair
+buffers, and the cut's repair keeps 20 ps on estimated wires.
+
+8 Tile ECO run 3
+================
+
+Tile ECO run 3 ran ``make eco-lane-route`` and ``make eco-lane-views`` at
+commit 4387f72, at 6 threads. The re-run of the frozen route equalled the
+frozen 5_2_route.odb in all 37,016 nets.
+
+.. code-block:: text
+
+   ECO cut: 526 cells added (58.47 um2), 264 cells removed (28.66 um2)
+   ECO hold chains: 391 buffers replaced, 14.06 um2 recovered
+   ECO cut: 1095 nets to route
+   ECO recovery: 539 of 1785 candidates resized, 1 undone for slew, 21.01 um2 freed
+   ECO recovery: 105 BUFx8 to BUFx4, 88 BUFx4 to BUFx2, 121 XNOR2x2 to XNOR2xp5,
+                 51 OAI21x1 to OAI21xp5, 51 INVx2 to INVx1, 40 INVx3 to INVx1,
+                 36 XOR2x2 to XOR2xp5, 24 AOI21x1 to AOI21xp5, 12 OAI22x1 to OAI22xp5,
+                 8 NOR2x1 to NOR2xp33, 3 NAND2x1 to NAND2xp5
+   ECO cut repair: 48 cells added, 29 resized    (estimated: -92.0 ps to +20.6 ps)
+   ECO first route: 0 router violations
+   ECO round 1: setup -28.5 ps, hold -0.7 ps, slew misses 0, capacitance misses 0
+   ECO round 1: 19 cells added, 24 new or resized
+   ECO round 2: setup -17.6 ps, hold 10.1 ps, slew misses 0, capacitance misses 0
+   ECO round 2: 0 cells added, 7 new or resized
+   ECO round 3: setup 5.3 ps, hold 10.1 ps, slew misses 0, capacitance misses 0
+   ECO final: setup 5.3 ps, hold 10.1 ps, slew misses 0, capacitance misses 0
+
+The first route left 28.5 ps to repair against 126.3 ps in run 1, and two
+repair rounds routed again against three. Its sign-off run:
+
+.. code-block:: text
+
+   signoff run signoff/midge_lane_eco1.toml -j 6 --record --out build/signoff_eco1/midge_lane
+   FAIL  rebuilt      views/eco1/midge_lane/*.lib: entries differ (the views of run 1 were committed)
+   FAIL  equiv        fail pending/*: nothing fails under the pending row midge_lane_eco1:equiv: remove the row
+   FAIL  gatesim      fail pending/*: nothing fails under the pending row midge_lane_eco1:gatesim: remove the row
+   FAIL  rtl          fail pending/*: nothing fails under the pending row midge_lane_eco1:rtl: remove the row
+   OPEN  goals        fail nets_rerouted: 4377 (at most 3400)
+   SIGNOFF FAIL midge_lane_eco1 (not signed off): 24 passed; failed: gatesim, equiv, rtl, rebuilt; open: goals
+
+equiv, rtl and gatesim pass on run 3: lms.refused_pending has its own
+cone, and they failed only on their pending rows, which were then removed.
+The views of run 3 were committed (``make eco-views-commit``). The bound
+of 3,400 rerouted nets is missed again:
+
+.. code-block:: text
+
+   python3 flow/eco/reroute_kinds.py start.def final.def
+   nets 37016 and 37104: 3340 routed differently, 593 added, 505 removed
+     same pins and cells, wires moved   1636
+     a resized cell on the net          1102
+     connections changed                602
+
+The recovery's nets fell from 1,646 to 1,102, but the router's moves of
+unchanged nets stayed at 1,636 with two repair rounds instead of three, so
+they come with the changed cells and not with the rounds. The bound stays
+as set and the goal stays open.
+
+==========================  ==================  ==================  ==================
+Figure                      Release 1.1         Tile ECO run 1      Tile ECO run 3
+==========================  ==================  ==================  ==================
+Setup, SS                   +8.9 ps             +4.1 ps             +5.3 ps
+Hold, FF                    +7.9 ps             +10.1 ps            +10.1 ps
+Worst slew, SS              253.6 ps            275.1 ps            299.3 ps
+Cell area (sign-off)        4,870.06 um2        4,871.5 um2         4,870.8 um2
+Utilization (sign-off)      58.98%              58.99%              58.99%
+Power at the workload, TT   18.67 mW            19.34 mW            19.04 mW
+Static drop, VDD            0.32%               0.31%               0.30%
+Flip-flops                  2,828               2,843               2,843
+Cells added, removed        n/a                 712, 660            743, 655
+Cells resized, moved        n/a                 642, 4              572, 6
+Nets routed again           n/a                 4,879               4,377
+==========================  ==================  ==================  ==================
+
+The worst slew of run 3, 299.3 ps at SS within the limit of 320, is on the
+inverted LMS reset (_13107_), which drives 44 loads against 26 before, since
+the new cones reuse it. The tile's abstract (LEF) equals release 1.1's.

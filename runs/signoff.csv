@@ -44,15 +44,15 @@ midge_lane,timed_endpoints,11512
 midge_lane,wire_length_um,146407
 midge_lane_eco1,bench_loop_latency_cycles,11
 midge_lane_eco1,bench_symbols_per_cycle,25
-midge_lane_eco1,cell_area_um2,4871.46
+midge_lane_eco1,cell_area_um2,4870.84
 midge_lane_eco1,core_area_um2,8328.1
 midge_lane_eco1,die_area_um2,8398.08
 midge_lane_eco1,excepted_endpoints,0
 midge_lane_eco1,exceptions,2
-midge_lane_eco1,hold_slack_ns,0.010064
+midge_lane_eco1,hold_slack_ns,0.01011
 midge_lane_eco1,period_ns,0.94118
-midge_lane_eco1,power_mw,19.3391
-midge_lane_eco1,setup_slack_ns,0.004093
+midge_lane_eco1,power_mw,19.0393
+midge_lane_eco1,setup_slack_ns,0.005314
 midge_lane_eco1,synth_cells,37048
 midge_lane_eco1,timed_endpoints,11572
-midge_lane_eco1,wire_length_um,148817
+midge_lane_eco1,wire_length_um,148771
