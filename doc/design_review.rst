@@ -124,7 +124,7 @@ work. Its findings and their coverage are listed below.
    * - E2
      - High
      - The tile is synthesized flat, so gates and nets carry running numbers that a patched module shifts, and a cell joined by net name lands on an unrelated net.
-     - The ECO is cut at register and port names. Endpoints are compared by function under random vectors, the cones that differ are copied with the prefix eco1_, old cones are removed back to shared fan-in, and the routed repair stage repairs fanout on nets that gained loads (timing loop ECO, section 5).
+     - The ECO is cut at register and port names. Endpoints are compared by function under random vectors, the cones that differ are copied with the prefix eco1_, old cones are removed back to shared fan-in, and the routed repair stage repairs fanout on nets that gained loads; from tile ECO run 3 on, the new cones are repaired for setup and slew before the first route (timing loop ECO, section 5).
      - equiv and structure checks of signoff/midge_lane_eco1.toml, and its size figures against the cut report.
    * - E3
      - High
@@ -174,17 +174,17 @@ Its findings are listed below.
      - High
      - One delay cell in place of two or three BUFx2 at each ADC input may miss hold at FF, setup at SS or slew.
      - The routed repair stage repairs any miss on the extracted wires, and the sign-off of the ECO'd tile judges them.
-     - Slack and electrical checks of signoff/midge_lane_eco1.toml (tile ECO run 1: setup +4.1 ps, hold +10.1 ps, worst slew 275.1 ps), and the floorplan check's utilization (58.99%).
+     - Slack and electrical checks of signoff/midge_lane_eco1.toml (tile ECO run 3: setup +5.3 ps, hold +10.1 ps, worst slew 299.3 ps, on the inverted LMS reset that the new cones reuse), and the sign-off utilization (58.99%).
    * - F5
      - Medium
      - A net that differs only for rare values (settle at 895) can pass 4,096 random vectors and be reused.
-     - The cut uses 16,384 vectors, and equiv proves the ECO'd netlist against the patched synthesis, so a wrong reuse fails sign-off.
-     - equiv of signoff/midge_lane_eco1.toml. In tile ECO run 1 it found one such net, at lms.refused_pending, and the cut now uses 262,144 vectors. Open until the ECO is run again.
+     - The cut compares values under random vectors (16,384 in tile ECO run 1, 262,144 from run 2 on), and equiv proves the ECO'd netlist against the patched synthesis, so a wrong reuse fails sign-off.
+     - equiv of signoff/midge_lane_eco1.toml. In tile ECO run 1 it found one such net, at lms.refused_pending. With 262,144 vectors the cut builds that register's cone, and equiv, rtl and gatesim pass on tile ECO run 3.
    * - F6
      - Medium
      - The frozen wires survive only if the routed repair stage runs in the session that routed again, and a re-route that differs has no fallback.
      - tile_route.tcl runs the frozen route, the cut and the routed repair stage in one session. make stops when the re-route differs from the frozen route in any net.
-     - The comparison in make eco-lane-route (0 of 37,016 nets differ in tile ECO run 1).
+     - The comparison in make eco-lane-route (0 of 37,016 nets differ in tile ECO runs 1 and 3).
    * - F7
      - Medium
      - A hold that restarts on writes of CODE_STEP or CODE_LATENCY can last for ever under repeated writes, and its other triggers are unspecified.

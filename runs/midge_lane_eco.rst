@@ -313,3 +313,33 @@ Nets routed again           n/a                 4,879               4,377
 The worst slew of run 3, 299.3 ps at SS within the limit of 320, is on the
 inverted LMS reset (_13107_), which drives 44 loads against 26 before, since
 the new cones reuse it. The tile's abstract (LEF) equals release 1.1's.
+
+9 Sign-off of tile ECO run 3 and the top
+========================================
+
+With the pending rows of equiv, rtl and gatesim removed and run 3's views
+committed, the tile's sign-off run was made again, and then the top's,
+whose finished database took run 3's tile views (``make eco-midge-views``,
+12 threads on 6 CPUs).
+
+.. code-block:: text
+
+   signoff run signoff/midge_lane_eco1.toml -j 6 --record --out build/signoff_eco1/midge_lane
+   OPEN  goals        fail nets_rerouted: 4377 (at most 3400)
+   SIGNOFF OPEN midge_lane_eco1 (not signed off): 28 passed; open: goals
+
+   signoff run signoff/midge_eco1.toml -j 9 --record --out build/signoff_eco1/midge
+   PASS  frozen       5 of 5 items passed
+   PASS  power        total 165.5 mW on the run test=workload, mode func, corner TT
+   PASS  ir           drop/VDD 0.99886 %, drop/VSS 1.0631 % (at most 1.8)
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       midge_lane build/signoff_eco1/midge_lane/report.json says OPEN
+   SIGNOFF OPEN midge_eco1 (not signed off): 30 passed; open: levels
+
+Every check of both ECO configurations passes except the tile's goal of
+rerouted nets, and the top's levels check, which reads the tile's verdict.
+The top keeps release 1.1's setup (+77.0 ps), hold (+10.0 ps) and worst
+slew (289.0 ps), since its netlist, placement, tree and wires are frozen.
+The whole block's power at the workload rises from 162.47 to 165.46 mW,
+the eight tiles' share from 149.35 to 152.31 mW, and the top's own stays
+at 13.15 mW (13.13 in release 1.1).

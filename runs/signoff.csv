@@ -24,7 +24,8 @@ midge_eco1,exceptions,15
 midge_eco1,hold_slack_ns,0.01001
 midge_eco1,max_delays_ns,0.94
 midge_eco1,period_ns,0.94118
-midge_eco1,setup_slack_ns,0.076395
+midge_eco1,power_mw,165.462
+midge_eco1,setup_slack_ns,0.076989
 midge_eco1,synth_cells,16916
 midge_eco1,timed_endpoints,20050
 midge_eco1,wire_length_um,173164

@@ -23,8 +23,10 @@ own stays listed below and in `signoff/pending`. The runs are recorded in
 `runs/`.
 
 Release 1.2, a functional ECO of the lane timing loop on release 1.1's
-routed tile, is in progress and not signed off. Its state and figures are
-given under "Release 1.2 (in progress)" below.
+routed tile, is built and checked but not signed off: both ECO
+configurations read SIGNOFF OPEN, on one size goal of the tile's ECO (nets
+routed again), and the loop's lock target is not met. Its state and
+figures are given under "Release 1.2" below.
 
 ## Releases
 
@@ -32,7 +34,7 @@ given under "Release 1.2 (in progress)" below.
 |---|---|---|---|
 | 1.0 | ef4f116 (tag v1.0, build at ebde918, checks at c98ac6d) | release run 2 | signed off, superseded by 1.1 |
 | 1.1 | 3f13db7 (tag v1.1, build at d01953b, checks at 699a138) | release run 3 | signed off |
-| 1.2 | not released | none | ECO of the tile built, not signed off |
+| 1.2 | not released | release run 4 (see Release 1.2) | ECO built and checked, SIGNOFF OPEN on both ECO configurations |
 
 A release is the commit that carries its README, pending list and run
 records. The build and check commits beside it are those of its release
@@ -80,16 +82,18 @@ taps, fillers, decaps and tie cells left out. The sign-off figure
 release 1.0's, and its GDS and SPEF differ only in the dates of their
 headers.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 is a functional ECO of the lane timing loop, made on release
 1.1's routed tile and taken by release 1.1's routed top without a change of
 its own (doc/loop_eco.rst). The residual window is made STEP + 1 wide and
 leads the drift beyond FREQ 16, returning within FREQ 8, and LMS is held
 for 895 cycles after reset. The model grid locks 539 of 558 points against
-426 for release 1.1 (loop analysis, section 5), so the lock target is not
-met and `loop_stability` stays listed. The frozen RTL, model, bench, cases
-and flow are unchanged, and `make` still builds and checks release 1.1.
+426 for release 1.1 (loop analysis, section 5), and 544 against 441 on
+three seeds that no earlier run used (record Model grid on new seeds), so
+the lock target is not met and `loop_stability` stays listed. The frozen
+RTL, model, bench, cases and flow are unchanged, and `make` still builds
+and checks release 1.1.
 
 `eco/eco1` holds the patches of the RTL, the model, the case generators and
 the benches. `make eco-src` applies them to a copy in build/eco1/src, where
@@ -97,26 +101,52 @@ the model writes the expectations of every run again. `make eco` then
 synthesizes the patched RTL, runs the frozen tile's route again in one
 session (which must equal the frozen route in every net), cuts the changed
 cones in (flow/eco/cone_cut.py, flow/eco/cut.tcl), recovers area
-(flow/eco/recover.tcl), runs the frozen routed repair stage and writes GDS
-and views of both levels. `make eco-signoff-checks` runs the release's
+(flow/eco/recover.tcl), repairs the new cones before the first route
+(flow/eco/repair_cut.tcl), runs the frozen routed repair stage and writes
+GDS and views of both levels. `make eco-signoff-checks` runs the release's
 checks on the ECO'd levels with signoff/midge_lane_eco1.toml and
 signoff/midge_eco1.toml, and `make signoff` runs all of this after
 release 1.1's build and checks.
 
-Tile ECO run 1 (runs/midge_lane_eco.rst) met timing, area and every layout
-check: setup +4.1 ps, hold +10.1 ps, utilization 58.99%, drc, lvs,
-routing and frozen pass. It is not signed off. The cut reused a net for the
-input of lms.refused_pending that 16,384 random vectors could not tell
-from the new function, so REJECT_COUNT never counts in the ECO'd netlist,
-and equiv, rtl and gatesim fail on that register. With 262,144 vectors,
-now the default, the cut builds that cone, and the ECO has to be run again.
-Its 4,879 rerouted nets also exceed the bound of 3,400 set before the run.
-The top with the ECO'd tile passes every check but levels, which stays
-open on the tile (power 167.9 mW against 162.47, drop 1.01% and 1.07%),
-and the own checks pass on both ECO'd levels (scan, flat timing, floorplan,
-clocks of the tile, four-state). Both benches pass on the patched RTL with
-0 mismatches against the model, and the tile's mutants catch 29 of 30. No
-release run of 1.2 was made.
+Tile ECO run 3 (runs/midge_lane_eco.rst, sections 7 to 9) is the release's
+ECO. Its sign-off run passes 28 checks, equiv, rtl, gatesim, frozen, drc,
+lvs, slack and electrical among them, and reads SIGNOFF OPEN on one goal:
+4,377 nets were routed again against the bound of 3,400 that was set
+before the first ECO run. Of those, 1,636 kept every pin and cell and were
+moved by the detailed router around the changed cells, which the bound did
+not count (flow/eco/reroute_kinds.py). The top with run 3's tile passes 30
+checks and reads SIGNOFF OPEN on levels, which reads the tile's verdict.
+Tile ECO run 1 failed equiv, rtl and gatesim on one register whose input
+the cut had reused on 16,384 random vectors. The cut now uses 262,144, and
+run 3 passes them. Both benches pass on the patched RTL with 0 mismatches
+against the model, and the tile's mutants catch 29 of 30.
+
+Release 1.2 against release 1.1, from tile ECO run 3 and the top's sign-off
+run on it, against release run 3:
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Model grid points locked (558, three seeds) | 426 | 539 |
+| Same grid on three new seeds | 441 | 544 |
+| Tile flip-flops | 2,828 | 2,843 |
+| Tile placed cells (sign-off) | 37,108 | 37,196 |
+| Tile cell area (sign-off) | 4,870.06 um2 | 4,870.84 um2 |
+| Tile utilization (sign-off) | 58.98% | 58.99% |
+| Tile setup, SS | +8.9 ps | +5.3 ps |
+| Tile hold, FF | +7.9 ps | +10.1 ps |
+| Tile worst slew, SS | 253.6 ps | 299.3 ps |
+| Tile power at the workload, TT | 18.67 mW | 19.04 mW |
+| Whole block power at the workload | 162.47 mW | 165.46 mW |
+| Top setup, hold, worst slew | +77.0 ps, +10.0 ps, 289.0 ps | unchanged |
+| Top static drop, VDD and VSS | 1.05% (worst rail) | 1.00% and 1.06% |
+| ECO cells added, removed | n/a | 743, 655 (bounds 910, 1,420) |
+| ECO cells resized, moved | n/a | 572, 6 (moved: bound 50) |
+| ECO nets routed again | n/a | 4,377 (bound 3,400, missed) |
+
+The tile's worst slew is on the inverted LMS reset, which the new cones
+reuse (44 loads against 26). The tile's abstract (LEF) equals release
+1.1's byte for byte, and the top's netlist, placement, clock tree, pins
+and outline are kept (frozen check).
 
 ## RTL freeze
 
@@ -242,13 +272,20 @@ Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 
 ## Open items
 
-Release 1.1's levels are signed off. The open items stand in
+Release 1.1's levels are signed off. Release 1.2's open items stand in
 `signoff/pending` with their figures.
 
-- `loop_stability`: release 1.2's fix locks 539 of 558 points of the model grid (426 in release 1.1). Single seeds at -100 ppm with latencies of 8 or more, step 1 at latencies 1 to 5 and step 6 at latency 26 at +100 ppm still miss, and at 40 ppm 55 of 60 sampled points lock against 57 in release 1.1. Three fixes were run (timing loop ECO, section 3.3). The lock target is not met, so release 1.2 will not be signed off against it.
-- `midge_lane_eco1:equiv`, `rtl` and `gatesim`: tile ECO run 1 has a wrong cone at lms.refused_pending (see Release 1.2 above). The ECO is to be run again with 262,144 vectors in the cut.
-- `midge_lane_eco1:goals:nets_rerouted`: 4,879 nets routed again in tile ECO run 1 against a bound of 3,400.
-- `midge_eco1`: levels stays open on the tile's open items. Every other check passed on tile ECO run 1 (runs/midge_lane_eco.rst).
+- `loop_stability`: release 1.2's fix locks 539 of 558 points of the model grid (426 in release 1.1), and 544 of 558 on three new seeds (441). Single seeds at -100 ppm with latencies of 8 or more, step 1 at short latencies and step 6 at latency 26 at +100 ppm still miss, and at 40 ppm 55 of 60 sampled points lock against 57 in release 1.1. Three fixes were run (timing loop ECO, section 3.3). The lock target is not met, so release 1.2 is not signed off against it.
+- `midge_lane_eco1:goals:nets_rerouted`: 4,377 nets routed again in tile ECO run 3 against the bound of 3,400 set before the first ECO run; 1,636 of them are unchanged nets that the router moved around the changed cells.
+- `midge_eco1`: levels stays open on the tile's open goal. Every other check of the top passed with tile ECO run 3 (runs/midge_lane_eco.rst, section 9).
+
+Known weaknesses of release 1.2 outside the target's grid, from the model
+(record Model grid on new seeds): CODE_LATENCY 0 locks at neither +100 nor
+-100 ppm in either release, and with CODE_STEP 8 to 11 and latencies above
+about 20, release 1.1 locks at +100 ppm and release 1.2 does not (156 of
+279 points against 227, though 506 of 837 against 289 over all offsets).
+The tile's workload power rises by 0.37 mW. Mutant 28, in the frozen
+slicer, survives on the tile; it changes no output.
 
 The items below are those of release 1.1.
 
@@ -271,5 +308,5 @@ Checks that judged nothing: the sign-off command's antenna check reads not
 applicable on both levels, because ASAP7 has no antenna rules, and its
 fault check reads not applicable, because the project configures no
 faults. Its frozen check reads not applicable on release 1.1's levels,
-which no ECO freezes, and passed on tile ECO run 1. The lock check compared the locked limits and bench in release
+which no ECO freezes, and passed on tile ECO runs 1 and 3 and on the top with them. The lock check compared the locked limits and bench in release
 run 3 and passed.
