@@ -214,6 +214,13 @@ Static drop, top share                 1.8%         2.25%
 Static drop, joined top and tiles                   3%
 =====================================  ===========  ===============
 
+Release 1.2 (the timing loop ECO) raises the block's power at the
+workload to 165.5 mW (206.8 mW at 1.25 x peak) and one tile's to 19.0 mW,
+from the sign-off power check of the top with tile ECO run 3, which gives
+236 mA per net at peak (295 mA at 1.25 x peak) and still 13 mA per bump
+at peak. Its sign-off ir check reads 1.00% (VDD) and 1.06% (VSS) at the
+top and 0.30% in the tile.
+
 The limit of 3% per rail at 1.25 times peak power is shared between the top
 (from the bumps to the tile pins) and the tile (from its M6 pins). The
 measured drops are given in the README, targets table.
@@ -454,3 +461,12 @@ section 8 was run on the tile bench only, with the writes at the tile pins.
 It has not been run through the management packets of the top bench, and
 the ADC steps and latencies listed in section 8.3 remain under
 loop_stability.
+
+Release 1.2 changes the lane timing loop by a functional ECO of the routed
+tile (README, release 1.2). Its pins, pin order, outline and abstract are
+those of release 1.1, and its views are committed in ``views/eco1``. Its
+patched top bench runs the start-up order through management packets and
+locks all eight lanes at +100 and -100 ppm. Release 1.2 is not signed off:
+both of its configurations read SIGNOFF OPEN on the tile ECO's goal of
+rerouted nets, and the model grid of the lock target still misses 19 of
+558 points.

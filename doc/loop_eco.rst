@@ -193,7 +193,8 @@ AOI21, OAI22 and two-input AND and OR gates are candidates as well, the
 gates that free the most area for each net routed again go first, a swap
 that leaves more than 240 ps of slew at the gate's output or loads is
 undone, and 21 um2 are freed, which leaves room for the buffers of the
-cut's repair (section 5, step 4).
+cut's repair (section 5, step 4). Tile ECO run 3 narrowed 539 cells and
+routed at 58.99% of the core.
 
 5 ECO method
 ============
