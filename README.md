@@ -34,7 +34,7 @@ figures are given under "Release 1.2" below.
 |---|---|---|---|
 | 1.0 | ef4f116 (tag v1.0, build at ebde918, checks at c98ac6d) | release run 2 | signed off, superseded by 1.1 |
 | 1.1 | 3f13db7 (tag v1.1, build at d01953b, checks at 699a138) | release run 3 | signed off |
-| 1.2 | not released | release run 4 (see Release 1.2) | ECO built and checked, SIGNOFF OPEN on both ECO configurations |
+| 1.2 | not released (built at b85064e, checks and ECO at ddd8a1e) | release run 4 | ECO built and checked, SIGNOFF OPEN on both ECO configurations |
 
 A release is the commit that carries its README, pending list and run
 records. The build and check commits beside it are those of its release
@@ -120,6 +120,17 @@ Tile ECO run 1 failed equiv, rtl and gatesim on one register whose input
 the cut had reused on 16,384 random vectors. The cut now uses 262,144, and
 run 3 passes them. Both benches pass on the patched RTL with 0 mismatches
 against the model, and the tile's mutants catch 29 of 30.
+
+Release run 4 (runs/release_run4.rst) ran `make signoff` on a fresh clone
+with an empty build folder. It rebuilt release 1.1, whose views came out
+byte-equal to the committed ones and whose 13 checks all pass, made the ECO
+of both levels, whose views came out byte-equal to those committed from
+tile ECO run 3, and ran the same checks on the ECO'd levels: the own checks all pass (scan of 2,843 and 26,805 flip-flops, flat timing, floorplan, clocks, IR maps and joined IR), and both sign-off runs read SIGNOFF OPEN as above.
+`signoff run --release` passes on release 1.1's two configurations and
+fails on the two ECO configurations, on the tile's goal of rerouted nets
+and on the top's levels check. `make eco-handoff` writes the ECO'd levels'
+hand-off views and constraints, and `make eco-handoff-check` finds no pin
+or outline difference.
 
 Release 1.2 against release 1.1, from tile ECO run 3 and the top's sign-off
 run on it, against release run 3:
