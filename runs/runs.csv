@@ -32,3 +32,7 @@ midge_trial_skewh2,midge,grt,,,,,,,"as skew2 with HB4xp67 for hold repair: 1,661
 midge_trial_skewh2m,midge,gds,0.077,0.000,0.010,0.000,,,"as skewh2 with the north registers 31.5 ps ahead of the tiles: 1,671 at the tree, 89 at global route, three routed rounds; 1,948 hold cells of 20,829 placed; sign-off slack, clocks and electrical pass (partial run); taken"
 midge_lane_route8,midge_lane,gds,0.009,0.000,0.008,0.000,0,4870.1,"release run 3 on a fresh clone of d01953b; repeats tile run 7, views equal; sign-off PASS, 28 passed; --release PASS"
 midge_route6,midge,gds,0.077,0.000,0.010,0.000,0,3037.2,"release run 3; ADC registers two chain stages early, north registers 31.5 ps ahead, HB4xp67 for hold repair; 1,948 hold cells of 20,829 placed (top run 5: 7,123 of 25,996); 162.47 mW, top's own 13.13 mW; sign-off PASS, 30 passed"
+midge_lane_eco1_run1,midge_lane,gds,0.004,0.000,0.010,0.000,0,4871.5,"tile ECO run 1 on release 1.1's routed tile; 16,384-vector cut reused a wrong net at lms.refused_pending (equiv, rtl, gatesim fail); 4,879 nets rerouted (bound 3,400); 19.34 mW"
+midge_lane_eco1_run2,midge_lane,route,,,,,,,"tile ECO run 2, 262,144-vector cut (526 cells added, 264 removed); stopped by hand in the area recovery for the recovery and pre-route repair changes"
+midge_lane_eco1_run3,midge_lane,gds,0.005,0.000,0.010,0.000,0,4870.8,"tile ECO run 3 at 4387f72; recovery by area per rerouted net, cut repaired before the first route (28.5 ps short against 126.3); equiv, rtl, gatesim pass; 4,377 nets rerouted (bound 3,400); sign-off OPEN, 28 passed; 19.04 mW; repeated by release run 4"
+midge_eco1_run3,midge,gds,0.077,0.000,0.010,0.000,0,3037.2,"top's routed database of release 1.1 finished with tile ECO run 3's views; sign-off OPEN on levels, 30 passed; 165.46 mW; repeated by release run 4"
