@@ -287,7 +287,7 @@ Release 1.1's levels are signed off. Release 1.2's open items stand in
 `signoff/pending` with their figures.
 
 - `loop_stability`: release 1.2's fix locks 539 of 558 points of the model grid (426 in release 1.1), and 544 of 558 on three new seeds (441). Single seeds at -100 ppm with latencies of 8 or more, step 1 at short latencies and step 6 at latency 26 at +100 ppm still miss, and at 40 ppm 55 of 60 sampled points lock against 57 in release 1.1. Three fixes were run (timing loop ECO, section 3.3). The lock target is not met, so release 1.2 is not signed off against it.
-- `midge_lane_eco1:goals:nets_rerouted`: 4,377 nets routed again in tile ECO run 3 against the bound of 3,400 set before the first ECO run; 1,636 of them are unchanged nets that the router moved around the changed cells.
+- `midge_lane_eco1:goals:nets_rerouted`: 4,377 nets routed again in tile ECO run 3 against the bound of 3,400 set before the first ECO run; 1,636 of them are unchanged nets that the router moved around the changed cells. Holding the unchanged nets' wires as special wires while only the changed nets route would leave those moves out; it was not tried.
 - `midge_eco1`: levels stays open on the tile's open goal. Every other check of the top passed with tile ECO run 3 (runs/midge_lane_eco.rst, section 9).
 
 Known weaknesses of release 1.2 outside the target's grid, from the model
