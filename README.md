@@ -125,7 +125,10 @@ Release run 4 (runs/release_run4.rst) ran `make signoff` on a fresh clone
 with an empty build folder. It rebuilt release 1.1, whose views came out
 byte-equal to the committed ones and whose 13 checks all pass, made the ECO
 of both levels, whose views came out byte-equal to those committed from
-tile ECO run 3, and ran the same checks on the ECO'd levels: the own checks all pass (scan of 2,843 and 26,805 flip-flops, flat timing, floorplan, clocks, IR maps and joined IR), and both sign-off runs read SIGNOFF OPEN as above.
+tile ECO run 3, and ran the same checks on the ECO'd levels. There the
+own checks all pass (scan of 2,843 and 26,805 flip-flops, flat timing,
+floorplan, clocks, IR maps and joined IR), and both sign-off runs read
+SIGNOFF OPEN as above.
 `signoff run --release` passes on release 1.1's two configurations and
 fails on the two ECO configurations, on the tile's goal of rerouted nets
 and on the top's levels check. `make eco-handoff` writes the ECO'd levels'
