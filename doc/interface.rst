@@ -79,9 +79,10 @@ of the last read until the next read, also through a reset.
 3 Lane registers
 ================
 
-Each lane has the registers below. Data is 16 bits. Read-only registers
-return their value in the low bits and zero above, and signed fields are
-sign-extended. Fields wider than the register are truncated on write.
+Each lane has the registers below. Data is 16 bits. Every register returns
+its value in the low bits and zero above, and signed fields, the taps
+included, are sign-extended. Fields wider than the register are truncated
+on write.
 
 =======  ===============  ======  =======  =================================
 Address  Name             Access  Reset    Function
@@ -131,8 +132,8 @@ Address    Name          Access  Reset    Function
 0x18+L     MSE_COUNT_L   RO      0        Shadow of lane L's publication count
 =========  ============  ======  =======  ========================================
 
-A write to MSE_CTRL restarts every monitor's accumulation. The published
-means and counts are kept.
+A write to MSE_CTRL restarts every monitor's accumulation. EN = 0 stops
+sampling and publication. The published means and counts are kept.
 
 5 Packets
 =========
@@ -189,9 +190,14 @@ Status  Name          Condition
 0x03    UNKNOWN       A target or address that does not exist, a read of
                       target 0x0F, or a write to a read-only register
                       (REJECT_COUNT excepted)
-0x04    CORE_RESET    The core domain is seen in reset when the request ends
+0x04    CORE_RESET    The core domain is seen in reset
 0x00    OK            The access was carried out
 ======  ============  ========================================================
+
+The core is seen in reset when the sequencer's reset, taken through a
+two-flop synchronizer, is asserted at the clk_mgmt edge after the one that
+accepts the last byte. A request that is not carried out is answered from
+the second clk_mgmt edge after its last byte.
 
 5.3 Flow control
 ----------------
@@ -215,7 +221,7 @@ accepts a transfer while the logic behind it is in reset.
 
 Every lane restarts from its register reset values, decisions stop
 (``dec_valid`` low) and phase codes return to 0. A request that reaches the
-management side while the core is seen in reset is answered at once with
+management side while the core is seen in reset is answered with
 CORE_RESET. A request that the core acknowledged before its reset completes
 with the data read before the reset. A request sent across but not yet
 acknowledged is carried out once the core reset ends.
@@ -248,6 +254,6 @@ Read of MSE_MEAN_L as the monitor      The read returns the old or the new
 publishes                              mean, and the shadow count belongs to
                                        the mean returned
 MSE_CTRL write during accumulation     The partial sum is discarded
-Loop register write while the loop     The new value is used from the next
-runs                                   edge
+Lane register write                    Every unit uses the new value from
+                                       the next edge
 =====================================  ====================================

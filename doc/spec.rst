@@ -224,7 +224,8 @@ position *i*:
 
 ``>>>`` is an arithmetic right shift (rounding toward minus infinity). The
 result lies in -128 to 124 and is held as 8 bits signed, in units of 1/4 ADC
-LSB. mu = 0 gives ``4*e[i-1]``. A larger mu samples later.
+LSB. mu = 0 gives ``4*e[i-1]``. A larger mu samples later. The products at
+edge 2 use mu as it stands before that edge.
 
 3.5 Feedforward equalizer
 -------------------------
@@ -246,7 +247,8 @@ before that edge.
 ----------
 
 The slicer level ``L`` is the 6-bit register SLICER_LEVEL (nominal 32, one
-PAM4 level step of 2L). The decision ``d`` and error ``err`` of each
+PAM4 level step of 2L). The slicer at edge 6 uses SLICER_LEVEL as it
+stands before that edge. The decision ``d`` and error ``err`` of each
 position are:
 
 ===================  ====  ==========  ==================
@@ -358,7 +360,8 @@ v >= 0 and -1 otherwise, the sign-sign gradient of tap *j* over the word is:
 ``g`` is registered at edge 7 from the errors of edge 6 and the matching
 interpolator outputs. LMS is held for 895 cycles after reset, counted by a
 10-bit counter that stops at 895, so that the taps do not adapt while the
-timing loop acquires. At edge 8, when LMS_EN = 1, the hold has ended and g
+timing loop acquires. The first step can be applied at the 896th edge after
+the tile leaves reset. At edge 8, when LMS_EN = 1, the hold has ended and g
 is valid, each candidate is:
 
 .. code-block:: text
@@ -451,11 +454,12 @@ same cycle.
 4.3 MSE monitor
 ---------------
 
-Each lane has one monitor. It takes ``err_data`` on every 2^S-th valid
-cycle, squares it, accumulates 2^W squares and publishes the mean
-``acc >> W`` and a 16-bit publication count. S and W are fields of
-MSE_CTRL. Reading a lane's mean captures its count into a shadow register,
-so the mean and then the count, read in that order, belong to one
+Each lane has one monitor. It samples ``err_data`` on valid cycles, squares
+each sample, accumulates 2^W squares and publishes the mean ``acc >> W``
+and a 16-bit publication count that wraps. Samples are exactly 2^S valid
+cycles apart, and their phase after a reset or restart is free. S and W are
+fields of MSE_CTRL. Reading a lane's mean captures its count into a shadow
+register, so the mean and then the count, read in that order, belong to one
 publication. The accumulators sit behind a clock gate opened by a sample
 or reset.
 
