@@ -7,12 +7,16 @@
 # sources in build/, and the tile's ECO runs on the routed database of the
 # frozen flow.
 
-ECO          ?= eco1
+ECO          ?= eco2
 ECO_DIR       = eco/$(ECO)
 ECO_WORK      = build/$(ECO)
 ECO_SRC       = $(ECO_WORK)/src
 ECO_STAMPS    = $(ECO_WORK)/stamps
-ECO_PATCHES   = $(sort $(wildcard $(ECO_DIR)/*.patch))
+
+# Patch sets applied in order: eco2 is written on top of eco1
+ECO_CHAIN_eco1 = eco1
+ECO_CHAIN_eco2 = eco1 eco2
+ECO_PATCHES   = $(foreach set,$(ECO_CHAIN_$(ECO)),$(sort $(wildcard eco/$(set)/*.patch)))
 ECO_RUNS      = $(ECO_DIR)/runs.json
 ECO_SOURCES   = $(shell find rtl model tb designs -type f | sort) $(wildcard tests/cases/*)
 
@@ -77,59 +81,33 @@ $(ECOLANE_STAMPS)/synth: $(ECO_STAMPS)/src FORCE
 	$(call stage,ECOLANE,synth,,Design|Synthesis,$(ECOLANE_RTL) flow/midge_lane/flow.sdc flow/midge_lane/func.sdc,do-yosys-canonicalize do-yosys do-1_synth)
 	@grep -E "Chip area|cells$$" $(ECOLANE_REPORTS)/synth_stat.txt | tail -2
 
-# The router routes incrementally only in the session that routed the
-# block, so tile_route.tcl first runs the frozen route again. It repeats
-# exactly at the frozen thread count, and 5_2_frozen.odb must equal the
-# frozen 5_2_route.odb net for net.
-ECO_ROUTE_CORES  = 6
-ECO_OPENROAD     = $(OPENROAD) -no_init -no_splash -threads $(ECO_ROUTE_CORES) -exit
-ECO_ROUTE_INPUTS = flow/eco/cone_cut.py flow/eco/cut.tcl flow/eco/recover.tcl flow/eco/repair_cut.tcl flow/eco/tile_route.tcl flow/eco/dump_db.tcl \
-                   flow/eco/compare_wires.py flow/eco/write_def.tcl flow/common/route_eco.tcl \
-                   flow/midge_lane/flow.sdc flow/midge_lane/func.sdc $(LANE_STAMPS)/route \
-                   $(LANE_RESULTS)/1_2_yosys.v $(ECOLANE_RESULTS)/1_2_yosys.v
-# The cut of eco1 adds 58.5 um2 of cones and frees 28.7 um2 of old cones
-# and 14.1 um2 of ADC hold chains. Gates with 350 ps of setup slack give up
-# 21 um2, which leaves room within 59% of the core for the buffers of the
-# cut's repair (43 buffers, about 3.5 um2, in a trial) and of the routed
-# rounds. A narrowed cell keeps its output and loads at 240 ps of slew or
-# less, below the frozen tile's worst of 253.6 ps. The cut's repair keeps
-# 20 ps on estimated wires, since the worst new path read 34 ps worse
-# routed (126 ps in tile ECO run 1) than estimated (92 ps in the trial).
-ECO_RECOVER_UM2       = 21
-ECO_RECOVER_SLACK     = 350
-ECO_RECOVER_SLEW      = 240
-ECO_CUT_SETUP_MARGIN  = 20
-ECO_ROUTE_ORFS   = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_ROUTE_CORES),$(ECOLANE_ORFS)) \
-                     ECO_PLAN=$(ROOT)/$(ECOLANE_RESULTS)/eco_plan.tcl ECO_PREFIX=$(ECO) ECO_ROOT=$(ROOT) \
-                     ECO_SPEF=$(ROOT)/$(LANE_RESULTS)/6_final.spef \
-                     ECO_RECOVER_UM2=$(ECO_RECOVER_UM2) ECO_RECOVER_SLACK=$(ECO_RECOVER_SLACK) \
-                     ECO_RECOVER_SLEW=$(ECO_RECOVER_SLEW) ECO_CUT_SETUP_MARGIN=$(ECO_CUT_SETUP_MARGIN)
+# The tile of eco2 is laid out anew by the tile's own stages, from the
+# patched netlist, with the tile's floorplan, pins and settings. The cut of
+# eco1 on the routed tile (cone_cut.py, cut.tcl, recover.tcl, repair_cut.tcl
+# and tile_route.tcl) is not used by it.
+eco-lane-floorplan: $(ECOLANE_STAMPS)/floorplan
+$(ECOLANE_STAMPS)/floorplan: $(ECOLANE_STAMPS)/synth FORCE
+	$(call stage,ECOLANE,floorplan,synth,Floorplan,flow/midge_lane/floorplan.tcl flow/midge_lane/pins.tcl flow/midge_lane/grid.tcl flow/common/scan_chains.tcl,do-floorplan)
+
+eco-lane-gplace: $(ECOLANE_STAMPS)/gplace
+$(ECOLANE_STAMPS)/gplace: $(ECOLANE_STAMPS)/floorplan FORCE
+	$(call stage,ECOLANE,gplace,floorplan,Placement,flow/midge_lane/scan.tcl flow/common/scan_chains.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+eco-lane-place: $(ECOLANE_STAMPS)/place
+$(ECOLANE_STAMPS)/place: $(ECOLANE_STAMPS)/gplace FORCE
+	$(call stage,ECOLANE,place,gplace,Placement,flow/midge_lane/place.tcl flow/common/vt_limit.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+eco-lane-cts: $(ECOLANE_STAMPS)/cts
+$(ECOLANE_STAMPS)/cts: $(ECOLANE_STAMPS)/place FORCE
+	$(call stage,ECOLANE,cts,place,Clock tree,flow/midge_lane/cts.tcl flow/midge_lane/cts_repair.tcl flow/midge_lane/flow.sdc flow/midge_lane/func.sdc,do-cts)
+
+eco-lane-grt: $(ECOLANE_STAMPS)/grt
+$(ECOLANE_STAMPS)/grt: $(ECOLANE_STAMPS)/cts FORCE
+	$(call stage,ECOLANE,grt,cts,Routing,,do-5_1_grt)
 
 eco-lane-route: $(ECOLANE_STAMPS)/route
-$(ECOLANE_STAMPS)/route: $(ECOLANE_STAMPS)/synth FORCE
-	@hash=$$( { cat $(ECOLANE_STAMPS)/synth $(ECO_ROUTE_INPUTS) ; echo '$(ECOLANE_SETTINGS) $(TOOL_VERSIONS)' ; } | sha256sum | cut -c1-16 ) ; \
-	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ] ; then \
-	  echo "ECOLANE route: inputs unchanged ($$hash)" ; \
-	else \
-	  rm -f $@ ; \
-	  echo "ECOLANE route: running ($$hash)" ; \
-	  mkdir -p $(ECOLANE_REPORTS) $(ECOLANE_LOGS) ; \
-	  cp $(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc $(ECOLANE_RESULTS)/ ; \
-	  DUMP_DB=$(ECOLANE_RESULTS)/5_1_grt.odb DUMP_OUT=$(ECOLANE_RESULTS)/eco_dump.txt \
-	    $(ECO_OPENROAD) flow/eco/dump_db.tcl >$(ECOLANE_LOGS)/5_0_dump.log ; \
-	  $(PYTHON) flow/eco/cone_cut.py --frozen $(LANE_RESULTS)/1_2_yosys.v --patched $(ECOLANE_RESULTS)/1_2_yosys.v \
-	    --dump $(ECOLANE_RESULTS)/eco_dump.txt --prefix $(ECO) --plan $(ECOLANE_RESULTS)/eco_plan.tcl \
-	    --report $(ECOLANE_REPORTS)/eco_cut.rpt --liberty $(LANE_LIBS) ; \
-	  $(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/tile_route.tcl RUN_LOG_NAME_STEM=5_2_route ; \
-	  for odb in $(ECOLANE_RESULTS)/5_2_frozen.odb $(LANE_RESULTS)/5_2_route.odb ; do \
-	    DEF_DB=$$odb DEF_OUT=$(ECOLANE_RESULTS)/$$(basename $$(dirname $$odb))_$$(basename $$odb .odb).def \
-	      $(ECO_OPENROAD) flow/eco/write_def.tcl >/dev/null ; \
-	  done ; \
-	  $(PYTHON) flow/eco/compare_wires.py --same $(ECOLANE_RESULTS)/$(LANE_VARIANT)_5_2_route.def \
-	    $(ECOLANE_RESULTS)/$(ECO)_5_2_frozen.def | tee $(ECOLANE_REPORTS)/frozen_route.txt ; \
-	  $(ECOLANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc ; \
-	  echo $$hash >$@ ; \
-	fi
+$(ECOLANE_STAMPS)/route: $(ECOLANE_STAMPS)/grt FORCE
+	$(call stage,ECOLANE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge_lane/flow.sdc flow/midge_lane/func.sdc,run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -E "^ECO" $(ECOLANE_LOGS)/5_2_route.log
 
 eco-lane-gds: $(ECOLANE_STAMPS)/gds
