@@ -109,12 +109,20 @@ Address  Name             Access  Reset    Function
                                            write clears it
 =======  ===============  ======  =======  =================================
 
-The stable ranges of the loop registers are given in the specification's
-loop analysis. The bench's ADC model runs with CODE_STEP and CODE_LATENCY
-values other than the defaults. No field or reset value differs between release 1.1 and 1.2.
-From release 1.2 on, LMS steps begin 895 cycles after the tile leaves
-reset even with LMS_EN set, and REJECT_COUNT does not count before then.
-The frozen RTL of release 1.1 adapts from the first valid gradient.
+TAP_POST2 exists only in a block built with NUM_TAPS = 4. It is then
+written, read back sign-extended and adapted like the other taps. In the delivered block (NUM_TAPS = 3) a
+request to 0x12 is answered UNKNOWN.
+
+The stable ranges of the loop registers are given in the loop analysis.
+The bench's ADC model runs with CODE_STEP and CODE_LATENCY values other
+than the defaults. After every tile reset, LMS takes no step and
+REJECT_COUNT does not count until the LMS hold of the specification
+(section 3.9) has ended, even with LMS_EN set.
+
+Once LMS runs, the eye monitor of the specification (section 3.10) can
+move the sampling phase by half a UI. PHASE_CODE then rises by one code at
+each of about 32/CODE_STEP consecutive edges, and MU carries the codes
+that have not yet reached the samples.
 
 4 Top registers
 ===============

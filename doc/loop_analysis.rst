@@ -48,21 +48,32 @@ The detector sign of the specification holds. With the loop and LMS held,
 zero (positive offset in the first table of section 3), and the closed loop with
 that sign settles at the zero whenever the eye is open.
 
+The detector has two further stable zeros, where the mean of ``e_sum``
+falls through zero as the offset rises: near -26, between offsets -28 and
+-24, and near +30, between +28 and +32. At these zeros the sampling lies
+about half a UI from the eye centre and about half of the decisions are
+wrong. Nothing in the loop filter moves the phase out of them at 0 ppm or
+at small offsets, so the eye monitor of the specification (section 3.10)
+does.
+
 2 Residual centre
 =================
 
-The first plan centred the residual at 32 mu units, so mu stayed within 32
-plus or minus twice CODE_STEP. At mu = 32 each interpolator output
-is the mean of two ADC samples one UI apart, which adds a cursor equal to the
-main cursor. Three FFE taps with a fixed main tap cannot remove it, so the
-eye stays closed and about half of the decisions are wrong at every gain,
-as the table headed "Residual centre 32, as first planned" in section 3 shows.
+A residual centred at 32 mu units would keep mu within 32 plus or minus
+twice CODE_STEP. At mu = 32 each interpolator output is the mean of two ADC
+samples one UI apart, which adds a cursor equal to the main cursor. Three
+FFE taps with a fixed main tap cannot remove it, so the eye stays closed
+and about half of the decisions are wrong at every gain, as the table
+headed "Residual centre 32, as first planned" in section 3 shows.
 
-The specification therefore centres the residual at CODE_STEP, as do the
-other tables. The reset values are r = 4 x 2^24 and mu = 4, the code moves up when the
-integer residual reaches 2 x CODE_STEP and down when it falls below 0, and mu
-stays between 0 and 3 x CODE_STEP. The bench channel is then placed so that
-the detector zero lies at the phase sampled from reset in both cases.
+The residual is therefore centred near CODE_STEP, with reset values
+r = 4 x 2^24 and mu = 4. In the tables of sections 3 and 4 the code moves
+up when the integer residual reaches 2 x CODE_STEP and down when it falls
+below 0, so mu stays between 0 and 3 x CODE_STEP. This is the loop of the
+frozen model (``model/``), which has neither the drift-led window, the LMS
+hold nor the eye monitor of the specification. Section 5 gives the results
+of the specification's loop. The bench channel is placed so that the
+detector zero lies at the phase sampled from reset.
 
 3 Results
 =========
@@ -73,12 +84,21 @@ The tables below were made with this command, in about 6 s on 14 processes:
 
    python3 model/midge_loop_analysis.py --jobs 14
 
+The command prints the detector table for offsets -16 to +16. The rows
+from 20 to 32 in magnitude were run with the same script's ``detector``
+function at those offsets. The detector table does not depend on the
+loop's window, hold or eye monitor, because the loop and LMS are held.
+
 .. code-block:: text
 
    Detector, loop and LMS held, taps 0, residual centre CODE_STEP
 
      offset  mean e_sum
      ------  ----------
+        -32      -122.8
+        -28      +159.0
+        -24       -42.2
+        -20        +4.8
         -16       +41.4
         -12      +222.1
          -8      +517.2
@@ -88,6 +108,10 @@ The tables below were made with this command, in about 6 s on 14 processes:
          +8      -436.6
         +12      -451.6
         +16      -120.6
+        +20       -16.8
+        +24       +73.5
+        +28       +33.5
+        +32      -122.8
 
    Residual centre 32, as first planned
 
@@ -170,8 +194,8 @@ The tables below were made with this command, in about 6 s on 14 processes:
 4 Stable ranges and defaults
 ============================
 
-The ranges below hold on the bench channel. With the residual centred at 32,
-as first planned, no setting locks.
+The ranges below hold for the frozen model's loop on the bench channel,
+from start phase 0. With the residual centred at 32, no setting locks.
 
 ================  =============  =======  ===================================
 Register          Stable range   Reset    Notes
@@ -189,9 +213,8 @@ CENTROID_WINDOW   0              0        wider windows let timing and taps
 The reset values lock at both offsets with LMS running from reset (the row
 KP 10, KI 22, STEP 4, LAT 6, WIN 0, LMS 0 of the loop gain table). Other
 ADC step and latency values lock at both offsets when LMS is enabled once
-the timing loop has locked (about 600 cycles). The narrow stable ranges at
--100 ppm are a known weakness of the loop on this channel and stay listed
-as open.
+the timing loop has locked (about 600 cycles). The specification's loop
+widens these ranges to most of the grid of section 5.
 
 With LMS running from reset and a window of 2 or more, the taps and the
 sampling phase drift together until the first moment reaches the edge of the
@@ -201,23 +224,47 @@ decisions are wrong, unless LMS is held until the timing loop has locked.
 A CODE_STEP above 3 widens the range of mu and with it the interpolation
 error, which the fixed FFE taps cannot follow.
 
-5 Release 1.2
-=============
+5 Specification's loop
+======================
 
-Release 1.2 replaces the residual window of section 2 with one STEP + 1
-wide that leads the drift, and holds LMS for 895 cycles after reset
-(specification, sections 3.8 and 3.9). The causes of the misses of release
-1.1 and the candidates that were run are given in the timing loop ECO
-(sections 2 and 3). The grid below was run on the patched model with the
-start-up order of the integration notes (section 8), 5,000 cycles from
-reset, three seeds a point, in about 190 s on 8 processes:
+5.1 Grid
+--------
+
+The specification's loop (sections 3.8 to 3.10) differs from that of
+sections 2 to 4 in three ways. Its residual window is STEP + 1 wide and
+leads the drift, LMS is held for 895 cycles after reset, and the eye
+monitor moves a loop held at a false zero of the detector by half a UI.
+The causes of the frozen loop's misses and the candidates that were run
+are given in the timing loop ECO (sections 2 and 3).
+
+The grid runs the model over CODE_STEP 1 to 6, CODE_LATENCY 1 to 31 and
++100, 0 and -100 ppm, with three seeds a point (2A3B4C5D, 13579BDF and
+600DF00D). Every run starts from phase 0, uses the start-up order of the
+integration notes (section 8.1) and lasts 5,000 cycles from reset. A point
+is locked when no seed leaves a wrong decision in the last 1,000 cycles.
+The grid of the specification's loop is run with this command:
 
 .. code-block:: text
 
-   python3 eco/eco1/loop_grid.py --model-dir build/eco1/src/model --order current --jobs 8
+   python3 eco/eco1/loop_grid.py --model-dir build/eco2/src/model --order current --jobs 8
 
-Each cell gives the number of seeds that lock (no wrong decision in the
-last 1,000 cycles), and a dot means all three.
+The points locked by each loop are given in the following table, with the
+grid's seeds and with three seeds that no choice of the loop used
+(5EED0001, 5EED0002 and 5EED0003).
+
+=======  ======================================  ==============  ==============
+Release  Loop                                    Grid seeds      New seeds
+=======  ======================================  ==============  ==============
+1.1      Frozen model, sections 2 to 4           426 of 558      441 of 558
+1.2      Led window and LMS hold                 539 of 558      544 of 558
+1.3      Led window, LMS hold and eye monitor    @@TBD grid@@    @@TBD held@@
+                                                 of 558          of 558
+=======  ======================================  ==============  ==============
+
+The grid of the led window and LMS hold without the eye monitor is given
+below, run with ``--model-dir build/eco1/src/model`` in about 190 s on 8
+processes. Each cell gives the number of seeds that lock, and a dot means
+all three.
 
 .. code-block:: text
 
@@ -256,17 +303,47 @@ last 1,000 cycles), and a dot means all three.
    first seed, latencies 1,2,4,6,8,12,16,24,31, +100 and -100 ppm: 105 of 108 runs
    latest lock: 3915 cycles after release
 
-Release 1.1 locks 426 of these 558 points (1,406 of 1,674 runs) with the
-same order and seeds. The grid target, every point locked, is not met.
-The misses are single seeds at -100 ppm with latencies of 8 or more, step 1
-at latencies 1 to 5 and step 6 at latency 26 at +100 ppm. They stay listed
-under loop_stability.
+Without the eye monitor the misses are single seeds at -100 ppm with
+latencies of 8 or more, step 1 at latencies 1 to 5 and step 6 at latency
+26 at +100 ppm. Grid points that the specification's loop does not lock
+stay listed under loop_stability.
 
-The same grid on three seeds that no earlier run used (record Model grid
-on new seeds) locks 544 of 558 points with release 1.2 and 441 with
-release 1.1, so the gain does not rest on the seeds that the fix was
-chosen on. CODE_LATENCY 0, where pend is always 0, locks at neither +100
-nor -100 ppm in either release, and stays outside the target's grid.
-With CODE_STEP 7 to 15, outside the grid as well, release 1.2 locks 506 of
-837 points against 289, but at +100 ppm it locks 156 against 227: steps 8
-to 11 with latencies above about 20 lock in release 1.1 and not in 1.2.
+Two settings outside the grid were run without the eye monitor.
+CODE_LATENCY 0, where pend is always 0, locks at neither +100 nor -100 ppm
+with either the frozen loop or the led window and hold. With CODE_STEP 7
+to 15 the led window and hold lock 506 of 837 points against 289 for the
+frozen loop, but at +100 ppm they lock 156 against 227, because steps 8 to
+11 with latencies above about 20 lock only with the frozen loop.
+
+5.2 Start phases
+----------------
+
+The grid starts every run from phase 0, where the ADC samples near the
+detector's own zero. The start phase is covered by a sweep at the reset
+values of the code step and latency (ADC step 4, tile latency 6), over
+start phases 0 to 62 in steps of 2 (1/64 UI), at 0, +10, -10, +100 and
+-100 ppm, with the grid's three seeds and the start-up order of the
+integration notes (section 8.1). Each run lasts 5,000 cycles and is locked
+when no decision is wrong in its last 1,000 cycles. The results are given
+in the following table.
+
+======================================  =========  ====  ======  ==========================
+Loop                                    Phases     Runs  Locked  Misses
+======================================  =========  ====  ======  ==========================
+Led window, LMS hold and eye monitor    0 to 62,   480   480     none
+                                        step 2
+Led window and LMS hold                 0 to 60,   240   202     9 at 0 ppm, 14 at +10 ppm,
+                                        step 4                   15 at -10 ppm, none at
+                                                                 +100 or -100 ppm
+======================================  =========  ====  ======  ==========================
+
+With the eye monitor the last wrong decision of any run comes
+@@TBD sweep_latest@@ cycles after release. Without it, the runs that miss
+start at phases 20 to 48 at 0 and +10 or -10 ppm and settle at one of the
+false zeros of section 1. At +100 and -100 ppm the drift carries the loop
+past them.
+
+The lock figures of this analysis and of the integration notes therefore
+cover start phase 0 over the whole grid, and every start phase at step 4
+and latency 6. Other steps and latencies have not been run from other
+start phases.

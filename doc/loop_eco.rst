@@ -1,22 +1,25 @@
 .. ============================================================================
-.. loop_eco.rst  Timing loop ECO of release 1.2
+.. loop_eco.rst  Timing loop ECO of the lane tile
 .. ============================================================================
 
-===============================
-Midge-DSP timing loop ECO (1.2)
-===============================
+=============================
+Midge-DSP timing loop ECO
+=============================
 
 1 Change
 ========
 
-Release 1.2 changes two control functions of the lane tile and leaves its
-datapath, pins, outline and register map as they are. The residual window
-that decides when the phase code steps is made STEP + 1 wide instead of
-2 x STEP, and it is moved with the sign of the loop's frequency, so that
-the code steps in flight keep mu small at 100 ppm. LMS is held for 895
-cycles after reset, so that the taps do not adapt while the loop acquires. The
-change is made as a functional ECO on release 1.1's routed tile, and the
-top takes the new tile without a change of its own.
+The timing loop ECO changes three control functions of the lane tile and
+leaves its datapath, pins, outline and register map as they are. The
+residual window that decides when the phase code steps is STEP + 1 wide
+instead of 2 x STEP, and it moves with the sign of the loop's frequency,
+so that the code steps in flight keep mu small at 100 ppm. LMS is held for
+895 cycles after reset, so that the taps do not adapt while the loop
+acquires. An eye monitor moves the sampling phase by half a UI when the
+loop holds at a false zero of the detector. The top passes NUM_TAPS to
+every tile, so a four-tap build works, and the top's three-tap netlist
+is unchanged. The patched RTL is laid out anew by the tile's own stages, and
+the top takes the new tile without a change of its own.
 
 2 Causes
 ========
@@ -24,7 +27,7 @@ top takes the new tile without a change of its own.
 The bit-exact tile model was run in closed loop over CODE_STEP 1 to 6,
 CODE_LATENCY 1 to 31, +100, 0 and -100 ppm and three seeds, 5,000 cycles a
 run, with the start-up order of the integration notes (section 8). A run is
-locked when no decision is wrong in its last 1,000 cycles. Release 1.1
+locked when no decision is wrong in its last 1,000 cycles. The frozen loop
 locks 426 of the 558 points with every seed (1,406 of 1,674 runs). Each
 missed run was run again on the same point and seed with one cause removed
 at a time: an exact-phase interpolator in place of the two-tap one, a
@@ -33,18 +36,18 @@ clamp at 0, and LMS held to cycle 2,000. The record "Timing loop lock
 misses by cause" in runs/ gives the run lists, the detector's mean e_sum
 against phase and the traces of mu and the code.
 
-==========  ========================  ====  =====================================
-Offset      Cause                     Runs  Points
-==========  ========================  ====  =====================================
-+100 ppm    mu clamped at 0           95    steps 1 to 6, latencies 22 to 31
-0 ppm       mu clamped at 0           5     step 1, latencies 29 to 31
--100 ppm    two-tap error at large mu 91    steps 4 to 6, latencies 14 to 31
--100 ppm    LMS during acquisition    44    steps 2 to 6, mostly latencies 1 to 13
--100 ppm    mu clamped at 0           30    steps 1 to 5, latencies 17 to 31
-other       two causes or none alone  3
-==========  ========================  ====  =====================================
+==========  ==========================  ====  =====================================
+Offset      Cause                       Runs  Points
+==========  ==========================  ====  =====================================
++100 ppm    mu clamped at 0             95    steps 1 to 6, latencies 22 to 31
+0 ppm       mu clamped at 0             5     step 1, latencies 29 to 31
+-100 ppm    two-tap error at large mu   91    steps 4 to 6, latencies 14 to 31
+-100 ppm    LMS during acquisition      44    steps 2 to 6, mostly latencies 1 to 13
+-100 ppm    mu clamped at 0             30    steps 1 to 5, latencies 17 to 31
+other       two causes or none alone    3
+==========  ==========================  ====  =====================================
 
-The residual ``r`` of release 1.1 lies in 0 to 2 x STEP. At +100 ppm the
+The residual ``r`` of the frozen loop lies in 0 to 2 x STEP. At +100 ppm the
 phase falls by about 0.16 mu units a cycle, so mu falls to about
 -0.16 x CODE_LATENCY before a down step reaches the samples and is clamped
 at 0. At -100 ppm pending up steps hold mu up to about
@@ -89,7 +92,7 @@ The residual's saturation, the code history, ``pend`` and
 window by (L + 3) >> 2 while the phase falls keeps mu above 0 until a down
 step lands. Lowering it by L >> 3 while the phase rises, with the narrower
 window, keeps mu within about 0 to STEP + 1 at the rising side. The band of
-FREQ 16 keeps the window in its release 1.1 place near zero frequency,
+FREQ 16 keeps the window in the frozen loop's place near zero frequency,
 where a raised window would only lift mu.
 
 3.2 LMS hold
@@ -97,9 +100,10 @@ where a raised window would only lift mu.
 
 A counter ``settle`` (10 bits, reset 0) counts the edges after reset and
 stops at 895. An LMS step is tried only when ``settle`` is 895, as well as
-under the conditions of release 1.1. During the hold no step is applied
-and REJECT_COUNT does not count. Tap writes act as in release 1.1, and the
-accumulators are neither cleared nor changed when the hold ends. A write
+under the frozen conditions (LMS_EN set and the gradient valid). During
+the hold no step is applied and REJECT_COUNT does not count. Tap writes
+act as without the hold, and the accumulators are neither cleared nor
+changed when the hold ends. A write
 of CODE_STEP or CODE_LATENCY does not start the hold again, because the
 start-up order already stops LMS with LMS_EN around those writes, and a
 hold that followed the writes would make the point at which LMS starts
@@ -114,7 +118,7 @@ The figures below are points locked with all three seeds.
 =================================================  =======  ==========  =====
 Candidate                                          Order    Points      Runs
 =================================================  =======  ==========  =====
-Release 1.1                                        current  426 of 558  1406
+Frozen loop                                        current  426 of 558  1406
 Signed mu, sign-side interpolator, hold 1,023      short    405 of 558  1323
 Window raised whenever f < 0, hold 1,023           short    331 of 558  1104
 Window led both ways, hold 1,023                   current  513 of 558  1613
@@ -147,34 +151,67 @@ the return band of FREQ 8 recovers most of that loss.
 ===============================  ======  ======  ======  ======  ======
 Model                            20 ppm  30 ppm  40 ppm  60 ppm  80 ppm
 ===============================  ======  ======  ======  ======  ======
-Release 1.1                      58      59      57      55      42
+Frozen loop                      58      59      57      55      42
 Narrow led, no return band       n/a     n/a     50      55      n/a
 Narrow led with return band      59      58      55      55      56
 ===============================  ======  ======  ======  ======  ======
 
-3.4 Pipeline, registers and pins
+3.4 Eye monitor
+---------------
+
+The grid of section 2 starts every run from phase 0. A lane that starts
+with its ADC sampling about half a UI from the eye centre can settle at
+one of two further stable zeros of the Mueller-Muller detector, near +30/64 and -26/64 UI (loop analysis,
+sections 1 and 3). About half of the decisions are wrong there. Without
+drift nothing moves the loop out of them, so at 0 and +10 or -10 ppm the
+model of the window and hold misses start phases 20 to 48 (loop analysis,
+section 5.2).
+
+At such a zero 0.50 to 0.55 of the position-0 slicer errors exceed half
+the slicer level. Once LMS has converged at the detector's own zero none
+do, and with the taps at 0 there are 0.37 to 0.40, which is why the
+monitor counts only while LMS runs. The monitor counts those errors in
+windows of 512 cycles from reset and, when a window holds 192 or more,
+loads the proportional register of the loop filter with half a UI for one
+edge. The code then advances until the residual is back in its window,
+and mu carries the steps in flight, so the sampling phase moves by half a
+UI to near the detector's own zero. The exact rule is given in the
+specification (sections 3.8 and 3.10).
+
+The windows run from reset, so a window ends at the same edge wherever a
+CTRL write lands. The monitor is ``midge_eye`` with 18 flip-flops (a 9-bit
+cycle count, an 8-bit error count and the jump bit), a magnitude compare
+against half the level and an incrementer, plus a select on the
+proportional register of ``midge_loop``.
+
+3.5 Pipeline, registers and pins
 --------------------------------
 
 No field is added and no reset value of the register map changes. LMS_EN
 keeps its meaning, and LMS runs when it is set and the hold has ended. The
-tile's loop stays at 11 cycles and the top's at 13, since ``window_low``
-and ``settle`` set thresholds and an enable from registers and add no
-stage between the ADC word and phase_code. Pins, pin order and outline are
-unchanged.
+tile's loop stays at 11 cycles and the top's at 13, since ``window_low``,
+``settle`` and the eye monitor set thresholds, an enable and a one-edge
+load from registers and add no stage between the ADC word and phase_code.
+Pins, pin order and outline are unchanged.
 
 4 Cone and area
 ===============
 
-The change touches ``midge_loop`` (the window and the edge-10 decision),
-``midge_lane`` (the hold counter and the LMS enable) and
-``midge_lane_regs`` (the CODE_LATENCY field as held, brought out to the
-loop). The changed endpoints are the residual and code registers, the new
-``window_low`` and ``settle`` registers, and the LMS accumulators and
-REJECT_COUNT through their enable. The estimate is 15 flip-flops and about
-13.5 um2.
+The change touches ``midge_loop`` (the window, the edge-10 decision and
+the jump), ``midge_lane`` (the hold counter, the LMS enable and the eye
+monitor's enable), ``midge_lane_regs`` (the CODE_LATENCY field as held,
+brought out to the loop) and adds ``midge_eye``. The changed endpoints are
+the residual, code and proportional registers, the new ``window_low`` and
+``settle`` registers, the eye monitor's registers, and the LMS
+accumulators and REJECT_COUNT through their enable. The window and the
+hold take 15 flip-flops and about 13.5 um2, and the eye monitor 18
+flip-flops and their logic.
 
-The tile routed at 58.98% of its 8,328 um2 core, against 58% within 1
-point, so about 1.6 um2 remain. The ECO recovers area on the frozen
+The tile is laid out anew from the patched RTL (section 5.1), so its
+utilization is that of the new layout, which the specification (section
+5.1) bounds to 57% to 59%. The rest of this section concerns the cut on the routed tile
+(section 5.2). The frozen tile is routed at 58.98% of its 8,328 um2 core,
+so about 1.6 um2 remain for a cut. The cut recovers area on the frozen
 database from the hold chains of the ADC inputs. Each adc_data bit is held
 by two or three BUFx2 in series (391 cells, 28.5 um2), and one delay cell
 (HB3xp67 for two, HB4xp67 for three) takes the place of each chain, which
@@ -193,22 +230,42 @@ AOI21, OAI22 and two-input AND and OR gates are candidates as well, the
 gates that free the most area for each net routed again go first, a swap
 that leaves more than 240 ps of slew at the gate's output or loads is
 undone, and 21 um2 are freed, which leaves room for the buffers of the
-cut's repair (section 5, step 4). Tile ECO run 3 narrowed 539 cells and
+cut's repair (section 5.2, step 3). Tile ECO run 3 narrowed 539 cells and
 routed at 58.99% of the core.
 
 5 ECO method
 ============
 
 The frozen RTL, model, bench and flow are unchanged, so ``make`` still
-builds and checks release 1.1. ``eco/eco1`` holds the change as patches
-that ``make eco-src`` applies to a copy of the sources in build/eco1/src.
-In the copy the model writes the expectations of every tile and top run
-again, and build/eco1/changed_runs.txt lists the runs whose files change.
+builds and checks release 1.1. ``eco/eco1`` and ``eco/eco2`` hold the
+change as patches that ``make eco-src`` applies, in that order, to a copy
+of the sources in build/eco2/src. In the copy the model writes the
+expectations of every tile and top run again, and
+build/eco2/changed_runs.txt lists the runs whose files change.
 
-1. The patched RTL is synthesized with the frozen settings
-   (``make eco-lane-synth``). This netlist is the ECO sign-off's
-   files.synth.
-2. ``flow/eco/cone_cut.py`` compares every register input, clock gate
+5.1 Layout
+----------
+
+The patched RTL is synthesized with the frozen settings
+(``make eco-lane-synth``), and this netlist is the ECO sign-off's
+files.synth. The tile is laid out anew from it by the tile's own stages,
+with the tile's floorplan, pins, power grid and settings, and the frozen
+routed repair stage (``flow/common/route_eco.tcl``) routes and repairs it.
+GDS and views follow as for release 1.1.
+
+The top keeps its netlist, placement, clock tree, wires, pins and outline.
+Its routed database takes the new tile's views, whose abstract must equal
+the frozen one, and is finished again for the new GDS and timing.
+
+5.2 Cut on the routed tile
+--------------------------
+
+The scripts of a cut on the frozen routed tile are kept in ``flow/eco``,
+and tile ECO runs 1 to 3 in the runs record were made with them on the
+window and hold alone. The build does not use them. The cut works as
+follows.
+
+1. ``flow/eco/cone_cut.py`` compares every register input, clock gate
    input and output port of the frozen and the patched netlist by their
    values under 262,144 random vectors at registers, ports and constants of
    the same name. The flat synthesis renumbers every gate and net, so
@@ -217,7 +274,7 @@ again, and build/eco1/changed_runs.txt lists the runs whose files change.
    registers, ports, constants and nets whose values the routed database
    already has, which are reused. New flip-flops keep their synthesis
    names.
-3. ``flow/eco/tile_route.tcl`` runs the frozen tile's detailed route again
+2. ``flow/eco/tile_route.tcl`` runs the frozen tile's detailed route again
    in one session at its thread count, and make checks that the result
    equals the frozen 5_2_route.odb net for net. The router routes only the
    changed nets when it runs again in the session that routed the block,
@@ -227,31 +284,29 @@ again, and build/eco1/changed_runs.txt lists the runs whose files change.
    the new cells next to their logic with every other cell locked, clocks
    each new flip-flop from the leaf of the nearest register on its clock,
    and puts it in the scan chain ahead of the nearest scan flip-flop.
-4. From tile ECO run 3 on, ``flow/eco/repair_cut.tcl`` repairs slew and
+3. From tile ECO run 3 on, ``flow/eco/repair_cut.tcl`` repairs slew and
    setup before the first route, on wires estimated from placement, to a
    setup margin of 20 ps. The new cones come from synthesis with no gate
    sized for its wire, and in run 1 the first route left the new paths
    into ``loop.code`` and ``loop.pending`` 126 ps short, which took three
    repair rounds, each routing again.
-5. The frozen routed repair stage (``flow/common/route_eco.tcl``) then
+4. The frozen routed repair stage (``flow/common/route_eco.tcl``) then
    routes the changed nets, extracts, and repairs slew, fanout, setup and
    hold on the changed logic, with the fanout limit of 64 on every net that
-   gained loads. GDS and views follow as for release 1.1.
-
-The top keeps its netlist, placement, clock tree, wires, pins and outline.
-Its routed database takes the ECO'd tile's views, whose abstract must equal
-the frozen one, and is finished again for the new GDS and timing.
+   gained loads.
 
 6 Sign-off
 ==========
 
-``signoff/midge_lane_eco1.toml`` includes the tile's locked limits, points
-``design`` at the patched copy and keeps pins, pin order and outline from
-release 1.1's routed tile. ``signoff/midge_eco1.toml`` points ``design``
-at the patched top design, names the tile ECO's report for its levels check
-and keeps netlist, placement, clock tree, pins and outline from release
-1.1's routed top. The tile ECO is signed off before the top ECO. The
-project's own checks run on the ECO'd levels as on release 1.1.
+``signoff/midge_lane_eco2.toml`` includes the tile's locked limits and
+points ``design`` at the patched copy in build/eco2/src and its files at
+the new layout. ``signoff/midge_eco2.toml`` points ``design`` at the
+patched top design, names the tile ECO's report for its levels check and
+keeps netlist, placement, clock tree, pins and outline from release 1.1's
+routed top. The configurations of the cut, ``signoff/midge_lane_eco1.toml``
+and ``signoff/midge_eco1.toml``, keep pins, pin order and outline from
+release 1.1's routed tile. The tile ECO is signed off before the top ECO.
+The project's own checks run on the ECO'd levels as on release 1.1.
 
 7 Review
 ========

@@ -28,7 +28,9 @@ specified in the interface specification. This document specifies the
 function, the arithmetic and the implementation plan.
 
 The tap count ``NUM_TAPS`` (3 or 4) was set to 3, its lower setting, after
-the first synthesis. The following table gives the cell counts of each
+the first synthesis. The top passes ``NUM_TAPS`` to every tile, so the
+packet decoder, the tiles' register maps and their equalizers always have
+the same tap count. The following table gives the cell counts of each
 level at that setting, after synthesis and as placed. The tile was
 synthesized flat with the speed-oriented mapping (``-noabc``, no adder map,
 LVT, RVT and SLVT cells). The placed counts are those of tile run 3 and top
@@ -165,6 +167,7 @@ Slicer             midge_slicer      PAM4 decision and slicer error
 Timing detector    midge_ted         Mueller-Muller detector summed over 25
 Loop filter        midge_loop        Second-order filter, phase_code and mu
 Adaptation         midge_lms         Sign-sign LMS with the centroid rule
+Eye monitor        midge_eye         Closed-eye count and half-UI jump
 Registers          midge_lane_regs   Register decode, configuration, status
 Clock gate         midge_clock_gate  Wrapper of the ICGx1 cell
 =================  ================  ===========================================
@@ -291,10 +294,12 @@ At edge 9, when the loop runs (LOOP_EN = 1 and e_sum valid):
 
 .. code-block:: text
 
-   p <= sat32((e_sum <<< 24) >>> KP)
+   p <= jump ? 2^29 : sat32((e_sum <<< 24) >>> KP)
    f <= sat32(f + sat32((e_sum <<< 24) >>> KI))
 
-Otherwise ``p`` is cleared and ``f`` holds. The residual window has a
+``jump`` comes from the eye monitor (section 3.10) and is high for at most
+one edge. 2^29 is 32 mu units, half a UI. Otherwise ``p`` is cleared and
+``f`` holds. The residual window has a
 lower bound ``w`` (5 bits signed, reset 0), loaded at every edge from
 ``f`` and ``L`` (CODE_LATENCY) as they stand before the edge:
 
@@ -322,9 +327,6 @@ while it rises. Beyond FREQ 16 the window moves, and it returns within
 FREQ 8. A residual held near 32 would interpolate halfway between samples
 one UI apart, which adds a cursor as large as the main cursor and closes
 the eye (see the loop analysis).
-
-The window is the change of release 1.2. The frozen RTL of release 1.1
-steps at ``ri >= 2*STEP`` and ``ri < 0`` and has no ``w``.
 
 The ADC applies a new phase code some cycles after it leaves the tile.
 CODE_LATENCY is the number of clk_core edges from the edge at which
@@ -382,11 +384,59 @@ fraction bits. In a cycle in which any tap is written, no LMS step is
 applied and none is counted.
 
 During the hold no step is applied and REJECT_COUNT does not count, and
-tap writes act as at any other time. The hold is the second change of
-release 1.2. The frozen RTL of release 1.1 adapts from the first valid
-gradient after reset.
+tap writes act as at any other time.
 
-3.10 Valid and reset
+3.10 Eye monitor
+----------------
+
+Besides its own zero, the Mueller-Muller detector has stable zeros near
++30/64 and -26/64 UI on the bench channel (loop analysis, section 3), where
+about half of the decisions are wrong. The eye monitor (``midge_eye``)
+detects a loop held at such a zero and moves the sampling phase by half a
+UI, which brings it near the detector's own zero.
+
+The monitor is enabled in a cycle when LOOP_EN and LMS_EN are set, the LMS
+hold of section 3.9 has ended and the valid bit of edge 6 is set. It counts
+wide errors in windows of 512 clk_core cycles. The windows run from the
+edge at which the tile leaves reset, whatever CTRL holds, so a window ends
+at every 512th edge after it. The rules are given in the following table,
+where ``err`` is the slicer error of position 0 at edge 6 (the value that
+``err_data`` carries) and ``L`` is SLICER_LEVEL.
+
+==============  ==========================================================
+Item            Rule
+==============  ==========================================================
+Wide error      ``|err| > L >> 1``
+Count           Increments at each edge at which the monitor is enabled
+                and the error is wide, and stops at 192
+Closed eye      At the last edge of a window, the monitor is enabled and
+                the count including that edge is 192 or more (three
+                eighths of the window)
+Jump            ``jump`` is high for the edge after a closed eye is marked
+Clear           The count is cleared at the last edge of every window
+==============  ==========================================================
+
+At the edge at which ``jump`` is high, ``p`` takes 2^29 in place of the
+term from ``e_sum`` if the loop runs at that edge (section 3.8), and the
+integrator is updated as usual. If the loop does not run at that edge,
+the jump is lost. The residual then lies 32 mu units above the window, so
+the code advances by one step at each edge until the residual is back in
+the window (about 32/STEP codes), and mu carries the steps in flight. The
+sampling phase therefore moves later by half a UI. Because the monitor
+counts only from the end of the LMS hold, the window that ends at the
+1,024th edge after reset holds at most 129 enabled cycles, and the first
+jump can come at the 1,537th edge.
+
+The count runs only while LMS runs, because the fraction of wide errors
+depends on the taps. At a false zero 0.50 to 0.55 of the position-0
+errors are wide. Once LMS has converged at the detector's own zero none
+are, and with the taps at 0 there are 0.37 to 0.40.
+
+The monitor adds no register field, pin or pipeline stage. Its jump
+enters the loop filter at edge 9, so the loop latency of section 3.3 is
+unchanged.
+
+3.11 Valid and reset
 --------------------
 
 A valid bit runs beside the pipeline. The bit of edge 1 is set when the
@@ -397,10 +447,11 @@ edge 7, and the loop filter the bits of edges 8 and 9.
 
 The tile's internal reset is its ``rst_n`` input registered once. It resets
 the valid bits, the loop state (r = 4*2^24, f = 0, code = 0, mu = 4),
-the phase code history and output, the taps, the counters and the
+the phase code history and output, the taps, the counters (the LMS hold
+and the eye monitor's cycle and error counts included) and the
 configuration registers. The datapath registers have no reset.
 
-3.11 Register access
+3.12 Register access
 --------------------
 
 The csr inputs are registered at the tile edge (edge A). At edge A+1 a
@@ -408,7 +459,7 @@ write updates its register and a read loads ``csr_rdata`` with
 ``csr_rvalid`` high for one cycle. While the tile is in reset the csr
 strobes are ignored.
 
-3.12 Clock gates
+3.13 Clock gates
 ----------------
 
 ``midge_clock_gate`` wraps the ICGx1 cell, with SE driven by ``scan_en``.
