@@ -87,17 +87,16 @@ endef
 release_check = $(if $(filter $(1),$(RELEASE_CHECKS)),$(call release_run,$(1),$(2)))
 
 # A failed build stops here, since nothing after it has a database to judge.
-# Release 1.1 is built and checked first, then the timing loop ECO is
-# applied to it and its levels are checked (flow/eco/eco.mk).
+# Release 1.1's tile and top are built first, since the top of release 1.3
+# starts from release 1.1's routed top. The patched tile is then laid out,
+# the top is finished with its views, and both levels are checked
+# (flow/eco/eco.mk). Release 1.1's own checks run with make signoff-checks.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory lane-views 2>&1 | tee $(SIGNOFF_LOGS)/build_midge_lane.log
-	$(MAKE) --no-print-directory midge-views 2>&1 | tee $(SIGNOFF_LOGS)/build_midge.log
-	@status=0 ; \
-	$(MAKE) --no-print-directory signoff-checks || status=1 ; \
-	$(MAKE) --no-print-directory eco 2>&1 | tee $(SIGNOFF_LOGS)/build_$(ECO).log ; \
-	$(MAKE) --no-print-directory eco-signoff-checks || status=1 ; \
-	exit $$status
+	$(MAKE) --no-print-directory midge-route 2>&1 | tee $(SIGNOFF_LOGS)/build_midge.log
+	$(MAKE) --no-print-directory eco 2>&1 | tee $(SIGNOFF_LOGS)/build_$(ECO).log
+	$(MAKE) --no-print-directory eco-signoff-checks
 
 # Every listed check runs, and the target fails at the end if one failed
 signoff-checks:

@@ -236,10 +236,10 @@ eco-handoff:
 eco-handoff-check:
 	$(MAKE) --no-print-directory handoff-check $(ECO_LEVELS) VIEWS_COMMITTED=views/$(ECO)
 
-# Layout picture of the ECO'd tile: the new cone cells and the ADC delay
-# cells (prefix eco1_), and the new registers of the window and the hold
+# Layout picture of the patched tile: the eye monitor, the loop filter and
+# the LMS hold counter
 .PHONY: eco-lane-picture
 eco-lane-picture: $(ECOLANE_STAMPS)/gds
-	PICTURE_DB=$(ECOLANE_RESULTS)/6_final.odb PICTURE_UNITS="$(ECO)_ loop.window_low settle" \
+	PICTURE_DB=$(ECOLANE_RESULTS)/6_final.odb PICTURE_UNITS="eye. loop. settle" \
 	  PICTURE=$(ECOLANE_REPORTS)/6_final_$(ECO).png PICTURE_WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -no_init -no_splash -gui flow/common/picture.tcl < /dev/null
