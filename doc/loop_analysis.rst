@@ -249,16 +249,15 @@ The grid of the specification's loop is run with this command:
    python3 eco/eco1/loop_grid.py --model-dir build/eco2/src/model --order current --jobs 8
 
 The points locked by each loop are given in the following table, with the
-grid's seeds and with three seeds that no choice of the loop used
-(5EED0001, 5EED0002 and 5EED0003).
+grid's seeds and with three further seeds (5EED0001, 5EED0002 and
+5EED0003), on which no choice of the loop was judged.
 
 =======  ======================================  ==============  ==============
 Release  Loop                                    Grid seeds      New seeds
 =======  ======================================  ==============  ==============
 1.1      Frozen model, sections 2 to 4           426 of 558      441 of 558
 1.2      Led window and LMS hold                 539 of 558      544 of 558
-1.3      Led window, LMS hold and eye monitor    @@TBD grid@@    @@TBD held@@
-                                                 of 558          of 558
+1.3      Led window, LMS hold and eye monitor    557 of 558      557 of 558
 =======  ======================================  ==============  ==============
 
 The grid of the led window and LMS hold without the eye monitor is given
@@ -338,7 +337,7 @@ Led window and LMS hold                 0 to 60,   240   202     9 at 0 ppm, 14 
 ======================================  =========  ====  ======  ==========================
 
 With the eye monitor the last wrong decision of any run comes
-@@TBD sweep_latest@@ cycles after release. Without it, the runs that miss
+2,133 cycles after release. Without it, the runs that miss
 start at phases 20 to 48 at 0 and +10 or -10 ppm and settle at one of the
 false zeros of section 1. At +100 and -100 ppm the drift carries the loop
 past them.

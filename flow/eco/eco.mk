@@ -1,11 +1,11 @@
 # ============================================================================
-# eco.mk  Functional ECO of the routed tile and the top
+# eco.mk  Patched sources, the new tile and the top that takes it
 # ============================================================================
 
 # Included by the project Makefile after release.mk. The frozen sources and
-# flow stay as they are. The ECO's patches are applied to a copy of the
-# sources in build/, and the tile's ECO runs on the routed database of the
-# frozen flow.
+# flow stay as they are. The patches are applied to a copy of the sources
+# in build/, the tile is laid out from the copy's RTL, and release 1.1's
+# routed top is finished with the new tile's views.
 
 ECO          ?= eco2
 ECO_DIR       = eco/$(ECO)
@@ -60,7 +60,7 @@ $(ECO_STAMPS)/src: FORCE
 # ============================================================================
 
 # The patched RTL is synthesized with the frozen settings. Its netlist is
-# the ECO's files.synth, against which the ECO'd tile is proved.
+# the sign-off's files.synth, against which the laid-out tile is proved.
 ECOLANE_CONFIG   = $(LANE_CONFIG)
 ECOLANE_STAMPS   = $(LANE_WORK)/stamps/$(ECO)
 ECOLANE_RESULTS  = $(LANE_WORK)/results/asap7/midge_lane/$(ECO)
