@@ -57,3 +57,17 @@ midge_lane_eco1,setup_slack_ns,0.005314
 midge_lane_eco1,synth_cells,37048
 midge_lane_eco1,timed_endpoints,11572
 midge_lane_eco1,wire_length_um,148771
+midge_lane_eco2,bench_loop_latency_cycles,11
+midge_lane_eco2,bench_symbols_per_cycle,25
+midge_lane_eco2,cell_area_um2,4802.08
+midge_lane_eco2,core_area_um2,8328.1
+midge_lane_eco2,die_area_um2,8398.08
+midge_lane_eco2,excepted_endpoints,0
+midge_lane_eco2,exceptions,2
+midge_lane_eco2,hold_slack_ns,0.010053
+midge_lane_eco2,period_ns,0.94118
+midge_lane_eco2,power_mw,19.2445
+midge_lane_eco2,setup_slack_ns,0.0039
+midge_lane_eco2,synth_cells,36185
+midge_lane_eco2,timed_endpoints,11644
+midge_lane_eco2,wire_length_um,143063
