@@ -214,12 +214,11 @@ Static drop, top share                 1.8%         2.25%
 Static drop, joined top and tiles                   3%
 =====================================  ===========  ===============
 
-Release 1.2 (the timing loop ECO) raises the block's power at the
-workload to 165.5 mW (206.8 mW at 1.25 x peak) and one tile's to 19.0 mW,
-from the sign-off power check of the top with tile ECO run 3, which gives
-236 mA per net at peak (295 mA at 1.25 x peak) and still 13 mA per bump
-at peak. Its sign-off ir check reads 1.00% (VDD) and 1.06% (VSS) at the
-top and 0.30% in the tile.
+The design of release 1.3 raises the block's power at the workload to
+167.1 mW (208.9 mW at 1.25 x peak) and one tile's to 19.2 mW, from the
+sign-off power check of its top, which gives 239 mA per net at peak
+(298 mA at 1.25 x peak) and still 13 mA per bump at peak. Its sign-off ir
+check reads 1.01% (VDD) and 1.07% (VSS) at the top and 0.33% in the tile.
 
 The limit of 3% per rail at 1.25 times peak power is shared between the top
 (from the bumps to the tile pins) and the tile (from its M6 pins). The

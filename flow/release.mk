@@ -198,7 +198,8 @@ endef
 # all three corners. The flow's constraints take the port budgets from
 # /opt/signoff/sdc.tcl, which a receiving flow does not have, so the hand-off
 # gets them resolved to figures for the released layout at each corner.
-handoff: handoff-levels
+# make handoff writes release 1.3's levels, make handoff-levels release 1.1's.
+handoff:
 	$(MAKE) --no-print-directory eco-handoff
 
 handoff-levels:

@@ -36,3 +36,5 @@ midge_lane_eco1_run1,midge_lane,gds,0.004,0.000,0.010,0.000,0,4871.5,"tile ECO r
 midge_lane_eco1_run2,midge_lane,route,,,,,,,"tile ECO run 2, 262,144-vector cut (526 cells added, 264 removed); stopped by hand in the area recovery for the recovery and pre-route repair changes"
 midge_lane_eco1_run3,midge_lane,gds,0.005,0.000,0.010,0.000,0,4870.8,"tile ECO run 3 at 4387f72; recovery by area per rerouted net, cut repaired before the first route (28.5 ps short against 126.3); equiv, rtl, gatesim pass; 4,377 nets rerouted (bound 3,400); sign-off OPEN, 28 passed; 19.04 mW; repeated by release run 4"
 midge_eco1_run3,midge,gds,0.077,0.000,0.010,0.000,0,3037.2,"top's routed database of release 1.1 finished with tile ECO run 3's views; sign-off OPEN on levels, 30 passed; 165.46 mW; repeated by release run 4"
+midge_lane_r13_trial,midge_lane,grt,,,,,,,"release 1.3 tile, first eye monitor (window restarted while LMS is off, closed at 128); stopped at routing when the monitor was changed; clock-tree WNS -144 ps (release 1.1 -157 ps)"
+midge_lane_r13,midge_lane,gds,0.004,0.000,0.010,0.000,0,4802.1,"release 1.3 tile laid out anew from build/eco2/src (eco1 and eco2 patches); three repair rounds (-11.3, -81.0, +3.9 ps); 36,440 placed cells, 58.16%; 19.24 mW; LEF equal to release 1.1's; sign-off PASS, 28 passed"
