@@ -32,7 +32,7 @@ index c63e83e..33a47b6 100644
        unwrapped = 0;
        applied_code = 0;
 diff --git a/tb/midge_tb.sv b/tb/midge_tb.sv
-index 4f3b3e1..328d0c8 100644
+index 4f3b3e1..39312d5 100644
 --- a/tb/midge_tb.sv
 +++ b/tb/midge_tb.sv
 @@ -44,6 +44,7 @@ module midge_tb;
@@ -120,7 +120,7 @@ index 4f3b3e1..328d0c8 100644
      symbol_from = check_from;
      wait_edge(end_edge);
      symbol_from = 64'h7FFF_FFFF_FFFF;
-@@ -2170,22 +2202,34 @@ module midge_tb;
+@@ -2170,22 +2202,40 @@ module midge_tb;
                 freq_offset[lane], last_wrong[lane], $signed(freq));
        if (got_lost || got_status != OK)
          fail($sformatf("%s: lane %0d FREQ read response %h", name, lane, last_response));
@@ -157,6 +157,12 @@ index 4f3b3e1..328d0c8 100644
 +    lock_segment("lock_phase_plus", 1'b0, 1'b1);
 +    if (symbols_checked == checked_before)
 +      fail("lock_phase_plus: no decisions checked");
++
++    // lanes 0, 1, 5, 6 and 7 started at the second zero, at -10 ppm
++    checked_before = symbols_checked;
++    lock_segment("lock_phase_turn", 1'b0, 1'b1);
++    if (symbols_checked == checked_before)
++      fail("lock_phase_turn: no decisions checked");
    endtask
  
    // --------------------------------------------------------------------------

@@ -210,7 +210,7 @@ index 8aec90e..4e0cbc7 100644
  
  if __name__ == "__main__":
 diff --git a/model/midge_top_cases.py b/model/midge_top_cases.py
-index f5ab363..5f297d2 100644
+index f5ab363..5a092f7 100644
 --- a/model/midge_top_cases.py
 +++ b/model/midge_top_cases.py
 @@ -33,6 +33,7 @@ S_ID = 48
@@ -246,7 +246,7 @@ index f5ab363..5f297d2 100644
      for address, (_, reset) in lane.CONFIG_FIELDS.items():
          words[S_DEFAULTS + address] = reset
      words[S_ID] = top.ID_VALUE
-@@ -726,6 +728,40 @@ def lock_setting(arguments, table, sign):
+@@ -726,6 +728,46 @@ def lock_setting(arguments, table, sign):
      return settings, locks, check
  
  
@@ -259,7 +259,13 @@ index f5ab363..5f297d2 100644
 +PHASE_FIRST = 5
 +PHASE_SPACING = 8
 +PHASE_EDGES = 5000
-+PHASE_RUNS = (("lock_phase_zero", 0), ("lock_phase_plus", 1049))
++PHASE_SPREAD = [PHASE_FIRST + PHASE_SPACING * index for index in range(top.LANES)]
++
++# lock_phase_turn starts lanes 0, 1, 5, 6 and 7, which start at the detector's
++# own zero above, at its second zero, at -10 ppm
++PHASE_TURN = [35, 37, 5, 13, 61, 36, 38, 39]
++PHASE_RUNS = (("lock_phase_zero", 0, PHASE_SPREAD), ("lock_phase_plus", 1049, PHASE_SPREAD),
++              ("lock_phase_turn", -1049, PHASE_TURN))
 +PHASE_ORDER = [
 +    (lane.CTRL, 0x3),
 +    (lane.CODE_STEP, 4),
@@ -274,10 +280,10 @@ index f5ab363..5f297d2 100644
 +PHASE_LANDING = [90, 226, 362, 497, 633, 769, 905, 1340, 1476]
 +
 +
-+def phase_setting(arguments, table, offset):
++def phase_setting(arguments, table, offset, phases):
 +    settings = lanes(0x2A3B4C5D, [offset] * top.LANES)
-+    for index, setting in enumerate(settings):
-+        setting.phase = PHASE_FIRST + PHASE_SPACING * index
++    for setting, phase in zip(settings, phases):
++        setting.phase = phase
 +    writes = {edge: {index: write for index in range(top.LANES)}
 +              for edge, write in zip(PHASE_LANDING, PHASE_ORDER)}
 +    loop = closed_loop(settings, table, arguments, writes=writes).run(PHASE_EDGES)
@@ -287,13 +293,13 @@ index f5ab363..5f297d2 100644
  def generate(arguments):
      folder = arguments.out
      os.makedirs(folder, exist_ok=True)
-@@ -812,6 +848,14 @@ def generate(arguments):
+@@ -812,6 +854,14 @@ def generate(arguments):
              print("%-11s lock edge %s with the writes %s edges late, decisions checked from edge %d to %d"
                    % (name, " and ".join(str(edge) for edge in locks),
                       " and ".join(str(delay) for delay in LANDING_DELAYS), check, LOCK_EDGES))
 +        check = PHASE_EDGES - SETTLED_EDGES
-+        for name, offset in PHASE_RUNS:
-+            settings, last = phase_setting(arguments, table, offset)
++        for name, offset, phases in PHASE_RUNS:
++            settings, last = phase_setting(arguments, table, offset, phases)
 +            write_setup(path(name + "_setup.hex"),
 +                        setup_words(arguments, settings, 0, check, end_edge=PHASE_EDGES))
 +            print("%-15s phases %s, last wrong decision at edges %s, decisions checked from edge %d to %d"
