@@ -374,12 +374,13 @@ lock_rewrite  tile   39, core reset while at the    0, then   0 after the second
                      false zero, then 20            -10 ppm   start
 lock          top    5 + 8L in lane L               0         0 of 200,200
 lock          top    5 + 8L in lane L               +10 ppm   0 of 200,200
+lock          top    35, 37, 5, 13, 61, 36, 38, 39  -10 ppm   0 of 200,200
 ============  =====  =============================  ========  ======================
 
 The tile segments report 0 model mismatches. In the top segments the
 start-up order is sent as broadcast packets, each once the one before is
 answered, and the lanes' last wrong decisions fall at edges 1,459 to
-2,078.
+2,194.
 
 8.3 Range
 ---------

@@ -74,6 +74,17 @@ lock_phase_plus   +10 ppm   2, 3, 4           2984, 4729, 5000             2077,
                             (21, 29, 37)
 ================  ========  ================  ===========================  ====================
 
+A third top segment, lock_phase_turn at -10 ppm, starts lanes 0 to 7 at
+phases 35, 37, 5, 13, 61, 36, 38 and 39, so that lanes 0, 1, 5, 6 and 7
+also start at the second zero. It was added after the top's sign-off
+mutants left three survivors in the eye monitors of lanes 0, 3 and 7,
+none of which started there. On release 1.2's RTL and model it leaves
+49,893 of 200,200 decisions wrong in cycles 4,000 to 5,000 (lanes 0, 1, 5
+and 6 to edge 5,000, lane 7 to edge 4,319). With release 1.3 none are
+wrong, and the lanes make their last wrong decisions at edges 1,469 to
+2,194. With bit 5 of lane 0's count held at 0, in a copy of the RTL, the
+run fails in this segment alone (11,938 wrong, from lane 0).
+
 3 Results
 =========
 

@@ -49,15 +49,15 @@ The test was run on release 1.2's sources without the fix (scratch tree at
 release 1.2 with eco1's patches) and with the fix alone, then on the
 patched copy of release 1.3.
 
-=========================================  ===============  ===============
-Figure                                     Before the fix   After the fix
-=========================================  ===============  ===============
-Write of TAP_POST2 = 10                    00 00 00 CC 9C   00 00 00 CC 9C
-Read of TAP_POST2                          00 00 00 CC 9C   00 00 0A 6D D6
-Register packets answered as expected      11 of 27         27 of 27
-Datapath lane-cycles that differ           14,138 of 21,024 0 of 21,024
-Final line                                 TAPS4 FAIL       TAPS4 PASS
-=========================================  ===============  ===============
+=====================================  ================  ==============
+Figure                                 Before the fix    After the fix
+=====================================  ================  ==============
+Write of TAP_POST2 = 10                00 00 00 CC 9C    00 00 00 CC 9C
+Read of TAP_POST2                      00 00 00 CC 9C    00 00 0A 6D D6
+Register packets answered as expected  11 of 27          27 of 27
+Datapath lane-cycles that differ       14,138 of 21,024  0 of 21,024
+Final line                             TAPS4 FAIL        TAPS4 PASS
+=====================================  ================  ==============
 
 Before the fix the first difference is at edge 785 in every lane, the
 first word after cp2 is written. On build/eco2/src (release 1.3, with the
