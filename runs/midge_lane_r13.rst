@@ -99,4 +99,12 @@ results in place with the same inputs, and synthesis printed the same
 cell area (4,494.124620 um2). The later results (placement, clock tree,
 routing, GDS and views) were not touched, and the stamps of the first four
 stages were set back to the hashes that the run had printed. A fresh clone
-builds without the setting, so this concerns this build folder only.
+builds without the setting, so this concerns this build folder only. The
+sign-off run of section 2 had started before the slip and read the
+synthesis netlist while it was written again. ``signoff run
+signoff/midge_lane_eco2.toml --release``, run afterwards on the settled
+build, passed with the same figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS midge_lane_eco2: 29 passed; not applicable: frozen, macros, antenna, levels, faults

@@ -65,8 +65,10 @@ cells and wires are unchanged. The block's power at the workload is
 3 Mutants
 =========
 
-The top's mutant draw now falls in the eye monitor of three lanes, and
-three mutants survive, within the bars (29 of 30, 18 of 20 in control).
+The top's mutant draw falls in the eye monitor of three lanes. The first
+sign-off run of the top, with the two start-phase segments at phases
+5 + 8L, left three survivors there, within the bars (29 of 30, 18 of 20 in
+control).
 
 .. code-block:: text
 
@@ -74,9 +76,18 @@ three mutants survive, within the bars (29 of 30, 18 of 20 in control).
    survivor 100 (control): rtl/midge_eye.v:33: lane[0].tile.eye.count[5] stuck at 0
    survivor 109 (control): rtl/midge_eye.v:34: bit 3 of a constant inverted in 'if (reset) begin', in the logic of lane[7].tile.eye.count
 
-In the top bench only lanes 2, 3 and 4 start at a false-lock phase, so a
-monitor that never closes in lane 0 (survivor 100) changes no checked
-decision. Survivor 7 starts lane 3's later windows at 64, which only
-matters in a window with 128 to 191 wide errors, and survivor 109 starts
-lane 7's first window at 8, which only matters in a window with 184 to
-191. The tile bench catches the same kinds of mutant in its own draw.
+Only lanes 2, 3 and 4 started at a false-lock phase there, so a monitor
+that never closes in lane 0 changed no checked decision. The top's lock
+run gained a third segment, lock_phase_turn at -10 ppm, that starts lanes
+0, 1, 5, 6 and 7 at the second zero (record Lock runs from start phases
+across the UI). The top's sign-off was run again on the new bench and
+reads SIGNOFF PASS, 31 passed, with mutant 100 caught (29 of 30, 19 of 20).
+
+.. code-block:: text
+
+   pass  signoff_midge          1360 s  SIGNOFF PASS midge_eco2: 31 passed; not applicable: antenna, faults, record
+
+Survivor 7 starts lane 3's later windows at 64, which only matters in a
+window with 128 to 191 wide errors, and survivor 109 starts lane 7's
+first window at 8, which only matters in a window with 184 to 191. No
+bench run holds such a window, and both stay listed.
