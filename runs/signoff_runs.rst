@@ -136,3 +136,21 @@ Committed views              rebuilt, 4 of 4      rebuilt, 4 of 4
 
 The top's run read the tile through its committed views and checked that
 the tile had passed at its own level on the same GDS (levels, 1 of 1).
+
+Release 1.3
+===========
+
+The tile of release 1.3 and the top with it were signed off in one build
+folder (records Release 1.3 tile and Release 1.3 top), each first through
+``make eco-signoff-checks`` and then with ``signoff run ... --release``.
+
+.. code-block:: text
+
+   SIGNOFF PASS midge_lane_eco2: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS midge_lane_eco2: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS midge_eco2: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS midge_eco2: 32 passed; not applicable: antenna, faults
+
+The top's two runs came after its lock run gained its third start-phase
+segment. The run before that change also read SIGNOFF PASS (31 passed)
+with three surviving mutants instead of two.

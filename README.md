@@ -12,21 +12,19 @@ mean-square-error monitor per lane and registers the lane buses.
 
 ![Routed top (top run 6, release run 3), eight tiles along the south edge](runs/midge_route6.png)
 
-Release 1.1 is signed off. It recovers three quarters of the top's hold
-buffers at their cause, the ADC input registers' clock against the mean
-arrival that the port budgets count from, and lowers the top's own power
-by 1.60 mW, to 13.13 mW. Release run 3 ran `make signoff` on a fresh clone of
-commit d01953b with an empty build folder. It rebuilt the tile (tile run
-8) and the top (top run 6) from RTL to their views, and both levels read
-SIGNOFF PASS with every own check passing. One weakness of the project's
-own stays listed below and in `signoff/pending`. The runs are recorded in
+Release 1.3 mends two faults of release 1.2's design. The top now passes
+NUM_TAPS to its tiles, so that a four-tap build has a working TAP_POST2,
+and an eye monitor in each tile moves a timing loop that rests at a false
+zero of the detector by half a UI, so that a lane locks from any start
+phase. The tile is laid out anew from the patched RTL, and release 1.1's
+routed top takes its views. Both levels read SIGNOFF PASS in both modes,
+and every own check passes. The release has not yet been rebuilt by `make
+signoff` on a fresh clone, so it carries no tag. The runs are recorded in
 `runs/`.
 
-Release 1.2, a functional ECO of the lane timing loop on release 1.1's
-routed tile, is built and checked but not signed off: both ECO
-configurations read SIGNOFF OPEN, on one size goal of the tile's ECO (nets
-routed again), and the loop's lock target is not met. Its state and
-figures are given under "Release 1.2" below.
+Release 1.1, the last tagged release, is signed off (release run 3).
+Release 1.2, a functional ECO of the timing loop on release 1.1's routed
+tile, was not released (see below).
 
 ## Releases
 
@@ -34,7 +32,8 @@ figures are given under "Release 1.2" below.
 |---|---|---|---|
 | 1.0 | ef4f116 (tag v1.0, build at ebde918, checks at c98ac6d) | release run 2 | signed off, superseded by 1.1 |
 | 1.1 | 3f13db7 (tag v1.1, build at d01953b, checks at 699a138) | release run 3 | signed off |
-| 1.2 | not released (built at b85064e, checks and ECO at ddd8a1e) | release run 4 | ECO built and checked, SIGNOFF OPEN on both ECO configurations |
+| 1.2 | not released (built at b85064e, checks and ECO at ddd8a1e) | release run 4 | not released: SIGNOFF OPEN on both ECO configurations; its scripts run at 481e78f |
+| 1.3 | the commit that carries this README (build of both levels at db9d0ec and 1ed36f1, top bench at 3d9291e) | sign-off runs of this build (records Release 1.3 tile and Release 1.3 top) | signed off; not yet rebuilt on a fresh clone, not tagged |
 
 A release is the commit that carries its README, pending list and run
 records. The build and check commits beside it are those of its release
@@ -82,102 +81,113 @@ taps, fillers, decaps and tie cells left out. The sign-off figure
 release 1.0's, and its GDS and SPEF differ only in the dates of their
 headers.
 
+## Release 1.3
+
+Release 1.3 mends two faults of the design of release 1.2 and lays the
+tile out anew. The top's generate loop now passes NUM_TAPS to every tile,
+so that a top built with four taps has a working TAP_POST2, cp2 term and
+centroid rule (record Four-tap top). An eye monitor in each tile moves the
+timing loop by half a UI when it rests at one of the detector's false
+zeros, near +30/64 and -26/64 UI, where a lane that started near half a UI
+from the detector zero stayed at 0 ppm and small offsets (specification,
+section 3.10; record Start phases and the eye monitor). While the loop and
+LMS run, a window of 512 cycles from reset with 192 or more slicer errors
+at position 0 wider than half the level makes the proportional term carry
+half a UI for one edge. No register, field, reset value, pin or pipeline
+stage is added, and the loop stays at 11 cycles at the tile pins and 13 at
+the top pins.
+
+![Release 1.3 tile: eye monitor, loop filter and LMS hold counter marked in the north-west corner](runs/midge_lane_r13.png)
+
+`eco/eco2` holds the patches of the RTL, the model, the case generators
+and the benches, applied after those of `eco/eco1` (release 1.2's drift-led
+window and LMS hold). `make eco-src` applies both to a copy in
+build/eco2/src, where the model writes the expectations of every run
+again. The released bench in `tb/` and `tests/cases/` stays as locked, and
+the new runs are segments of the copy's lock runs, since each bench holds
+its limit of twelve runs (record Lock runs from start phases across the
+UI). `make eco` synthesizes the copy's tile with the frozen settings, lays
+it out with the tile's own stages and settings, and finishes release 1.1's
+routed top with the new tile's views. The top's own netlist is unchanged
+with three taps, and its netlist, placement, clock tree, pins and outline
+are kept (frozen check).
+
+The tile reads SIGNOFF PASS with signoff/midge_lane_eco2.toml (28 passed)
+and the top with signoff/midge_eco2.toml (31 passed), and
+`signoff run --release` passes on both (tile 29 passed, top 32 passed). The own checks pass
+on both levels: scan shift through 2,861 and 26,949 flip-flops, flat
+timing in both modes at SS and FF, floorplan, clocks and SLVT, the
+four-state reset simulation, IR maps and joined IR. `make eco-handoff`
+writes both levels' hand-off views and constraints, and `make
+eco-handoff-check` finds no pin or outline difference. The four-tap test
+and both patched benches pass, and each new test was seen failing on the
+sources without its fix (records Four-tap top and Lock runs from start
+phases across the UI). A rehearsal of CI at 3d9291e (fresh clone, empty
+HOME, 6 CPUs, beside the top's sign-off run) passed 20 of 20 checks in
+23 minutes.
+
+Release 1.3 against release 1.1:
+
+| Figure | Release 1.1 | Release 1.3 |
+|---|---|---|
+| Model grid points locked from phase 0 (558, three seeds) | 426 | 557 |
+| Same grid on three further seeds | 441 | 557 |
+| Start-phase runs locked (480: phases 0 to 62, 0, +-10, +-100 ppm) | not run (release 1.2: 38 of 240 missed at step 4) | 480 |
+| TAP_POST2 with NUM_TAPS = 4 | written and lost | written, read back, used and adapted |
+| Tile flip-flops | 2,828 | 2,861 |
+| Tile cells, synthesis | 37,255 | 36,185 |
+| Tile placed cells (sign-off) | 37,108 | 36,440 |
+| Tile cell area (sign-off) | 4,870.06 um2 | 4,802.08 um2 |
+| Tile utilization (sign-off) | 58.98% | 58.16% |
+| Tile setup, SS | +8.9 ps | +3.9 ps |
+| Tile hold, FF | +7.9 ps | +10.1 ps |
+| Tile worst slew, SS | 253.6 ps | 250.6 ps |
+| Tile power at the workload, TT | 18.67 mW | 19.24 mW |
+| Whole block power at the workload | 162.47 mW | 167.09 mW |
+| Top setup, hold, worst slew | +77.0 ps, +10.0 ps, 289.0 ps | unchanged |
+| Top static drop, VDD and VSS | 1.05% (worst rail) | 1.01% and 1.07% |
+
+The model figures come from the frozen model (release 1.1) and the model
+of build/eco2/src (release 1.3), as the loop analysis, section 5, gives
+them. The layout figures of release 1.1 are those of
+release run 3, and release 1.3's those of the tile and top sign-off runs
+made in this build (records Release 1.3 tile and Release 1.3 top).
+
 ## Release 1.2
 
-Release 1.2 is a functional ECO of the lane timing loop, made on release
-1.1's routed tile and taken by release 1.1's routed top without a change of
-its own (doc/loop_eco.rst). The residual window is made STEP + 1 wide and
-leads the drift beyond FREQ 16, returning within FREQ 8, and LMS is held
-for 895 cycles after reset. The model grid locks 539 of 558 points against
-426 for release 1.1 (loop analysis, section 5), and 544 against 441 on
-three seeds that no earlier run used (record Model grid on new seeds), so
-the lock target is not met and `loop_stability` stays listed. The frozen
-RTL, model, bench, cases and flow are unchanged, and `make` still builds
-and checks release 1.1.
-
-`eco/eco1` holds the patches of the RTL, the model, the case generators and
-the benches. `make eco-src` applies them to a copy in build/eco1/src, where
-the model writes the expectations of every run again. `make eco` then
-synthesizes the patched RTL, runs the frozen tile's route again in one
-session (which must equal the frozen route in every net), cuts the changed
-cones in (flow/eco/cone_cut.py, flow/eco/cut.tcl), recovers area
-(flow/eco/recover.tcl), repairs the new cones before the first route
-(flow/eco/repair_cut.tcl), runs the frozen routed repair stage and writes
-GDS and views of both levels. `make eco-signoff-checks` runs the release's
-checks on the ECO'd levels with signoff/midge_lane_eco1.toml and
-signoff/midge_eco1.toml, and `make signoff` runs all of this after
-release 1.1's build and checks.
-
-Tile ECO run 3 (runs/midge_lane_eco.rst, sections 7 to 9) is the release's
-ECO. Its sign-off run passes 28 checks, equiv, rtl, gatesim, frozen, drc,
-lvs, slack and electrical among them, and reads SIGNOFF OPEN on one goal:
-4,377 nets were routed again against the bound of 3,400 that was set
-before the first ECO run. Of those, 1,636 kept every pin and cell and were
-moved by the detailed router around the changed cells, which the bound did
-not count (flow/eco/reroute_kinds.py). The top with run 3's tile passes 30
-checks and reads SIGNOFF OPEN on levels, which reads the tile's verdict.
-Tile ECO run 1 failed equiv, rtl and gatesim on one register whose input
-the cut had reused on 16,384 random vectors. The cut now uses 262,144, and
-run 3 passes them. Both benches pass on the patched RTL with 0 mismatches
-against the model, and the tile's mutants catch 29 of 30.
-
-Release run 4 (runs/release_run4.rst) ran `make signoff` on a fresh clone
-with an empty build folder. It rebuilt release 1.1, whose views came out
-byte-equal to the committed ones and whose 13 checks all pass, made the ECO
-of both levels, whose views came out byte-equal to those committed from
-tile ECO run 3, and ran the same checks on the ECO'd levels. There the
-own checks all pass (scan of 2,843 and 26,805 flip-flops, flat timing,
-floorplan, clocks, IR maps and joined IR), and both sign-off runs read
-SIGNOFF OPEN as above.
-`signoff run --release` passes on release 1.1's two configurations and
-fails on the two ECO configurations, on the tile's goal of rerouted nets
-and on the top's levels check. `make eco-handoff` writes the ECO'd levels'
-hand-off views and constraints, and `make eco-handoff-check` finds no pin
-or outline difference.
-
-Release 1.2 against release 1.1, from tile ECO run 3 and the top's sign-off
-run on it, against release run 3:
-
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Model grid points locked (558, three seeds) | 426 | 539 |
-| Same grid on three new seeds | 441 | 544 |
-| Tile flip-flops | 2,828 | 2,843 |
-| Tile placed cells (sign-off) | 37,108 | 37,196 |
-| Tile cell area (sign-off) | 4,870.06 um2 | 4,870.84 um2 |
-| Tile utilization (sign-off) | 58.98% | 58.99% |
-| Tile setup, SS | +8.9 ps | +5.3 ps |
-| Tile hold, FF | +7.9 ps | +10.1 ps |
-| Tile worst slew, SS | 253.6 ps | 299.3 ps |
-| Tile power at the workload, TT | 18.67 mW | 19.04 mW |
-| Whole block power at the workload | 162.47 mW | 165.46 mW |
-| Top setup, hold, worst slew | +77.0 ps, +10.0 ps, 289.0 ps | unchanged |
-| Top static drop, VDD and VSS | 1.05% (worst rail) | 1.00% and 1.06% |
-| ECO cells added, removed | n/a | 743, 655 (bounds 910, 1,420) |
-| ECO cells resized, moved | n/a | 572, 6 (moved: bound 50) |
-| ECO nets routed again | n/a | 4,377 (bound 3,400, missed) |
-
-The tile's worst slew is on the inverted LMS reset, which the new cones
-reuse (44 loads against 26). The tile's abstract (LEF) equals release
-1.1's byte for byte, and the top's netlist, placement, clock tree, pins
-and outline are kept (frozen check).
+Release 1.2 was a functional ECO of the timing loop on release 1.1's
+routed tile and was not released: both of its configurations read SIGNOFF
+OPEN, on the tile ECO's bound of nets routed again (4,377 against 3,400)
+and on the top's levels check that reads it (record Timing loop ECO on the
+routed tile; release run 4). Its loop change, the drift-led residual window
+and the 895-cycle LMS hold, is part of release 1.3 through `eco/eco1`.
+The layout of release 1.3 no longer needs its routed-tile cut. Those
+scripts (`flow/eco/cone_cut.py`, `cut.tcl`, `recover.tcl`,
+`repair_cut.tcl`, `tile_route.tcl`, `dump_db.tcl`, `compare_wires.py`,
+`write_def.tcl` and `reroute_kinds.py`), its configurations
+(`signoff/midge_lane_eco1.toml`, `signoff/midge_eco1.toml`) and its views
+(`views/eco1/`) stay in the tree, outside the build and CI. They run at
+commit 481e78f with `make signoff`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5891ec5, the last change to `rtl/`, and the
-freeze is declared at the commit that carries this README. From here on an
-RTL change needs a reason from a report, a review or a failing test.
+The RTL in `rtl/` is release 1.1's, frozen at commit 5891ec5. Later RTL
+changes are patches in `eco/`, each with its reason from a report, a
+review or a failing test: `eco/eco1` for the loop's lock range (release
+1.2) and `eco/eco2` for the four-tap tiles and the eye monitor (release
+1.3).
 
 | Level | Outline | Core | Utilization after routing |
 |---|---|---|---|
-| `midge_lane` | 64.8 x 129.6 um | 64.8 x 128.52 um | 58.98% of the core, 58% within 1 point (floorplan check, tile run 5) |
+| `midge_lane` | 64.8 x 129.6 um | 64.8 x 128.52 um | 58.16% of the core in release 1.3 (58.98% in release 1.1), 58% within 1 point (floorplan check) |
 | `midge` | 600 x 150 um | 595.62 x 145.8 um | not a target |
 
 ## Targets and results
 
 The table compares the specification's targets with the figures of
-release run 3 (records in `runs/`). Its tile is tile run 8, which repeats
-tile runs 5 to 7, and its top is top run 6.
+release 1.3, from the sign-off and own checks of its tile (record Release
+1.3 tile) and of its top, made in this build folder with `make
+eco-signoff-checks` (record Release 1.3 top).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -185,33 +195,38 @@ tile runs 5 to 7, and its top is top run 6.
 | Top throughput | 200 symbols per cycle | 200.00 | top bench `+test=workload` |
 | Timing loop, tile pins | at most 13 cycles | 11 | tile bench `+test=latency` |
 | Timing loop, top pins | at most 17 cycles | 13 | top bench `+test=latency` |
-| Coverage, lines and branches | at least 90% | tile 99.0% and 98.5%, top 100% and 100% | sign-off coverage, release run 3 |
-| Mutants | 26 of 30, 14 of 20 | tile 29/30, 20/20; top 29/30, 20/20 | sign-off mutants, release run 3 |
-| Tile cells | ceiling 56,000 | 37,255 (synthesis), 37,108 placed | sign-off size, release run 3 |
-| Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 20,829 placed | sign-off size, cell census, release run 3 |
-| Tile setup and hold, SS and FF | 0 ps | setup +8.9 ps, hold +7.9 ps | sign-off slack, release run 3 |
-| Top setup and hold, SS and FF | 0 ps | setup +77.0 ps, hold +10.0 ps | sign-off slack, release run 3 |
-| Slew at SS | 320 ps | tile 253.6 ps, top 289.0 ps | sign-off electrical, release run 3 |
-| Top clock pin slew at TT, port skew | 60 ps, 47 ps | 45.3 ps, 30.6 ps | sign-off clocks, release run 3 |
-| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup +8.9 ps, hold +7.9 ps at FF; shift passes | tests/flat_timing/run.sh top, release run 3 |
-| Tile utilization | 58% within 1 point | 58.98% of the core | floorplan check, release run 3 |
-| SLVT share | at most 25% of cells | tile 13.1%, top 11.9% | tests/check_clocks.tcl, release run 3 |
-| Clock insertion, tile | at most 350 ps | 236 to 267 ps at SS | tests/check_clocks.tcl, release run 3 |
-| Clock insertion, top pin to every register | at most 595 ps | 356 to 474 ps at SS, tile registers included | tests/check_clocks.tcl, release run 3 |
+| Lock from any start phase | every lane within 5,000 cycles at 0, +-10 and +-100 ppm | 480 of 480 model runs (phases 0 to 62, step 4, latency 6), latest 2,133 cycles; bench segments at phases across the UI pass | record Start phases and the eye monitor |
+| Lock over the grid from phase 0 | every point (loop_stability) | 557 of 558 points | loop analysis, section 5 |
+| Coverage, lines and branches | at least 90% | tile 99.1% and 98.6%, top 100% and 99.3% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | tile 29/30, 20/20; top 29/30, 19/20 | sign-off mutants |
+| Tile cells | ceiling 56,000 | 36,185 (synthesis), 36,440 placed | sign-off size |
+| Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 20,829 placed | sign-off size, cell census of release 1.1 |
+| Tile setup and hold, SS and FF | 0 ps | setup +3.9 ps, hold +10.1 ps | sign-off slack |
+| Top setup and hold, SS and FF | 0 ps | setup +77.0 ps, hold +10.0 ps | sign-off slack |
+| Slew at SS | 320 ps | tile 250.6 ps, top 289.0 ps | sign-off electrical |
+| Top clock pin slew at TT, port skew | 60 ps, 47 ps | 45.3 ps, 30.6 ps | sign-off clocks |
+| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup +3.9 ps, hold +10.0 ps at FF; shift passes | tests/flat_timing/run.sh top |
+| Tile utilization | 58% within 1 point | 58.16% of the core | floorplan check |
+| SLVT share | at most 25% of cells | tile 10.1%, top 11.9% | tests/check_clocks.tcl |
+| Clock insertion, tile | at most 350 ps | 229.6 to 267.3 ps at SS | tests/check_clocks.tcl |
+| Clock insertion, top pin to every register | at most 595 ps | 356.4 to 473.9 ps at SS, tile registers included | tests/check_clocks.tcl |
 | Channels between tiles | at most 10 um | 4.32 um | floorplan check, top run 2 |
-| Static IR drop at peak, tile | 0.6% | 0.32% (sign-off ir) | release run 3 |
-| Static IR drop at peak, top | 1.8% | 1.05% (sign-off ir, 54 bump points a rail) | release run 3 |
-| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.40%, VSS 0.37%; top VDD 1.23%, VSS 1.31% | tests/ir/ir_map.py, release run 3 |
-| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.34% in lane 7, VSS 1.09% in lane 2 | make joined-ir, release run 3 |
-| Peak power | none | 162.5 mW (tile 18.7 mW, top's own 13.1 mW) | sign-off power, release run 3 |
-| Scan chains | at most 1,000 flops | tile 4 x 707; top 37 chains, 26,685 flops traced | tests/scan/run.sh, release run 3 |
+| Static IR drop at peak, tile | 0.6% | 0.33% (sign-off ir) | sign-off ir |
+| Static IR drop at peak, top | 1.8% | VDD 1.01%, VSS 1.07% (sign-off ir, 54 bump points a rail) | sign-off ir |
+| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.41%, VSS 0.37%; top VDD 1.26%, VSS 1.34% | tests/ir/ir_map.py |
+| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.39% in lane 7, VSS 1.12% in lane 2 | make joined-ir |
+| Peak power | none | 167.1 mW (tile 19.2 mW, top's own 13.1 mW) | sign-off power |
+| Scan chains | at most 1,000 flops | tile 4 chains, 2,861 flops; top 37 chains, 26,949 flops traced | tests/scan/run.sh |
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs:
 
 - the lock, design, bench, mutant and coverage checks of the sign-off
-  command at both levels;
+  command at both levels, on release 1.1's sources;
+- `make eco-src ECO=eco2` and the lock, design and bench checks of release
+  1.3's patched copy at both levels, with the tile's mutants;
+- the four-tap top test (`tests/taps4/run.sh`);
 - the tile flow through global placement, with its constraint, supply and
   chain checks, and the sign-off command's early run on it;
 - the top's early run on its synthesized netlist;
@@ -227,9 +242,16 @@ is extracted in a session of its own and, while setup, hold, slew or
 capacitance misses remain, repaired on the extracted wires and routed again
 in the same session, where the router reroutes only the changed nets.
 
-`make signoff` rebuilds both levels to their views, runs the sign-off
-command on the tile and then on the top, runs the project's own checks, and
-fails unless every check passes and both levels read SIGNOFF PASS. `make
+`make signoff` builds release 1.1's tile and routed top, lays out release
+1.3's tile from the patched copy, finishes release 1.1's routed top with
+its views (`make eco`, flow/eco/eco.mk), runs the sign-off command on the
+tile and then on the top with signoff/midge_lane_eco2.toml and
+signoff/midge_eco2.toml, runs the project's own checks on both
+(`make eco-signoff-checks`), and fails unless every check passes and both
+levels read SIGNOFF PASS. `make signoff-checks` runs the same checks on
+release 1.1's levels. The stage hashes take the command line's settings,
+so a build folder is continued with the settings that it was started with
+(`ECO=eco2` included, where it was given). `make
 handoff` collects each level's GDS, LEF, netlist, Liberty at SS, TT and FF,
 SPEF (one extraction serves every corner) and both modes' constraints at
 each corner into build/handoff. `flow/common/handoff_sdc.tcl` writes those
@@ -253,6 +275,7 @@ The project's own checks, beside the sign-off command:
 | Scan shift through every chain | `tests/scan/run.sh tile NETLIST`, `tests/scan/run.sh top TOP TILE` |
 | Flat timing of the whole block | `tests/flat_timing/run.sh top` (or `tile`) |
 | Four-state reset simulation | `tests/fourstate/run.sh OUT` |
+| Four-tap top: TAP_POST2 and a four-tap run against the model | `tests/taps4/run.sh [SOURCES] [OUT]` |
 | Floorplan and scan targets | `tests/check_floorplan.tcl` (CHECK_DB, CHECK_LEVEL, CHECK_CONFIG) |
 | SLVT share and clock insertion | `tests/check_clocks.tcl` (CHECK_DB, CHECK_SPEF, CHECK_LIBS, CHECK_SDC, CHECK_LEVEL) |
 | IR maps at 1.25 x peak | `tests/ir/ir_map.py LEVEL SIGNOFF_IR_FOLDER OUT [--other FOLDER]` |
@@ -279,48 +302,77 @@ Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 | `tb/` | Tile and top benches |
 | `tests/` | Bench cases (generated), own checks, CI script |
 | `flow/` | Constraints by mode and flow scripts of both levels |
-| `eco/` | Patches of the timing loop ECO (release 1.2) and its model grid and cause scripts; the ECO's flow scripts are in `flow/eco/` |
+| `eco/` | Patches applied to a copy of the sources: `eco1` (release 1.2's loop change, with its model grid and cause scripts) and `eco2` (release 1.3); the flow of the patched copy is `flow/eco/eco.mk` |
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `doc/` | Specification, interface, verification, loop analysis, design review |
 | `runs/` | Runs table, run records, layout pictures and IR maps |
 
 ## Open items
 
-Release 1.1's levels are signed off. Release 1.2's open items stand in
-`signoff/pending` with their figures.
+Release 1.3's levels read SIGNOFF PASS. Its one open item of the project's
+own stands in `signoff/pending` with its figures.
 
-- `loop_stability`: release 1.2's fix locks 539 of 558 points of the model grid (426 in release 1.1), and 544 of 558 on three new seeds (441). Single seeds at -100 ppm with latencies of 8 or more, step 1 at short latencies and step 6 at latency 26 at +100 ppm still miss, and at 40 ppm 55 of 60 sampled points lock against 57 in release 1.1. Three fixes were run (timing loop ECO, section 3.3). The lock target is not met, so release 1.2 is not signed off against it.
-- `midge_lane_eco1:goals:nets_rerouted`: 4,377 nets routed again in tile ECO run 3 against the bound of 3,400 set before the first ECO run; 1,636 of them are unchanged nets that the router moved around the changed cells. Holding the unchanged nets' wires as special wires while only the changed nets route would leave those moves out; it was not tried.
-- `midge_eco1`: levels stays open on the tile's open goal. Every other check of the top passed with tile ECO run 3 (runs/midge_lane_eco.rst, section 9).
+- `loop_stability`: the model grid from phase 0 locks 557 of 558 points
+  (426 in release 1.1, 539 in release 1.2), and 557 of 558 on three further
+  seeds (441, 544). Step 6 at latency 26 at +100 ppm misses with one of the
+  grid's seeds, and step 2 at latency 31 at -100 ppm with one of the
+  further seeds. Every start phase locks at step 4 and latency 6 at 0,
+  +-10 and +-100 ppm. Four fixes were run: the sign-side interpolator, the
+  drift-led window, the LMS hold and the eye monitor.
 
-Known weaknesses of release 1.2 outside the target's grid, from the model
-(record Model grid on new seeds): CODE_LATENCY 0 locks at neither +100 nor
--100 ppm in either release, and with CODE_STEP 8 to 11 and latencies above
-about 20, release 1.1 locks at +100 ppm and release 1.2 does not (156 of
-279 points against 227, though 506 of 837 against 289 over all offsets).
-The tile's workload power rises by 0.37 mW. Mutant 28, in the frozen
-slicer, survives on the tile; it changes no output.
+Known weaknesses of release 1.3:
 
-The items below are those of release 1.1.
+- The start phases were run at ADC step 4 and tile latency 6 only. Other
+  steps and latencies were run from phase 0.
+- The eye monitor counts only while LMS runs. A lane run with CTRL = 3
+  (LMS off) at a false zero is not moved.
+- Against the lock edges of the integration notes as released with
+  release 1.1, three of the ten start-up points lock later, by 38, 191 and
+  2 cycles (step 1 and step 5 at latency 16 at -100 ppm, step 6 at latency
+  8 at +100 ppm), and two earlier. The change came with release 1.2's
+  window; the eye monitor moves none of them (record Start phases and the
+  eye monitor, section 3).
+- A top synthesized from the patched RTL stops at `hierarchy -check`,
+  since the tile's Liberty view declares no NUM_TAPS. Release 1.3 keeps
+  release 1.1's three-tap top netlist, so its flow is not affected, and
+  four taps are checked in RTL simulation only (`tests/taps4/run.sh`).
+- The top bench's +100 ppm lock segment checks from edge 2,022, and lane 6
+  makes its last wrong decision at edge 1,971. The check edge comes from
+  the model with the writes landing 40 and 120 edges late. The start-phase
+  segments of the top have no trace comparison, as only the bench knows
+  where its packets land.
+- Two mutants survive in the top's draw, both in eye monitors: lane 3's
+  count cleared to 64 instead of 0 at a window's end, which only matters
+  in a window with 128 to 191 wide errors, and lane 7's count reset to 8,
+  which only matters in a window with 184 to 191. No bench run holds such
+  a window. The tile's slicer mutant of earlier releases survives in the
+  tile's draw (record Release 1.3 tile).
+- Tile power at the workload rises by 0.57 mW against release 1.1
+  (19.24 mW), and the block's by 4.6 mW (167.09 mW).
+- CODE_LATENCY 0, and CODE_STEP 7 to 15, were run on release 1.2's model
+  (record Model grid on new seeds), not on release 1.3's.
 
-- Release 1.1's start-up order was run on the tile bench only. Release 1.2's patched top bench runs it through management packets (top bench `+test=lock`, all eight lanes locked at +100 and -100 ppm).
+Release 1.2's configurations (signoff/midge_lane_eco1.toml and
+signoff/midge_eco1.toml) are no longer built. Their verdicts, SIGNOFF OPEN
+on the tile ECO's 4,377 nets routed again against the bound of 3,400 and on
+the top's levels check, stand at commit 481e78f.
 
-`top_hold_buffers` has left the list: the top holds 1,948 hold cells in
-release 1.1, against 7,123 in release 1.0 and the aim of at most 3,561
-(records Hold buffers of top run 5 and Hold buffers at their cause). Of
-the remaining cells, 1,200 are one delay cell at each ADC bit and 555 sit
-on scan chain paths into the register tree of the west column and the
-monitor clock gates, whose registers spread from 15 to 91 ps after the
-mean at SS. That tree was not changed in this release.
+The items below are those of release 1.1 and stay, since release 1.3
+keeps its top.
 
-In the hold trials of release 1.1 (record Hold buffers fixed at their
-cause), the global-route step of the chosen trial left 146 cells named as
-hold buffers while its log printed 89 inserted. The difference was not
-traced and stays a known gap.
+The top holds 1,948 hold cells (records Hold buffers of top run 5 and Hold
+buffers at their cause). Of these, 1,200 are one delay cell at each ADC
+bit and 555 sit on scan chain paths into the register tree of the west
+column and the monitor clock gates, whose registers spread from 15 to 91
+ps after the mean at SS. That tree was not changed. In the hold trials of
+release 1.1 (record Hold buffers fixed at their cause), the global-route
+step of the chosen trial left 146 cells named as hold buffers while its
+log printed 89 inserted. The difference was not traced and stays a known
+gap.
 
 Checks that judged nothing: the sign-off command's antenna check reads not
 applicable on both levels, because ASAP7 has no antenna rules, and its
 fault check reads not applicable, because the project configures no
-faults. Its frozen check reads not applicable on release 1.1's levels,
-which no ECO freezes, and passed on tile ECO runs 1 and 3 and on the top with them. The lock check compared the locked limits and bench in release
-run 3 and passed.
+faults. Its frozen check reads not applicable on the tile, which is laid
+out anew, and passed on the top. The lock check compared the locked limits
+and bench and passed.
