@@ -307,12 +307,13 @@ latencies of 8 or more, step 1 at latencies 1 to 5 and step 6 at latency
 26 at +100 ppm. Grid points that the specification's loop does not lock
 stay listed under loop_stability.
 
-Two settings outside the grid were run without the eye monitor.
-CODE_LATENCY 0, where pend is always 0, locks at neither +100 nor -100 ppm
-with either the frozen loop or the led window and hold. With CODE_STEP 7
-to 15 the led window and hold lock 506 of 837 points against 289 for the
-frozen loop, but at +100 ppm they lock 156 against 227, because steps 8 to
-11 with latencies above about 20 lock only with the frozen loop.
+Two settings outside the grid were also run. CODE_LATENCY 0, where pend
+is always 0, locks at neither +100 nor -100 ppm with any of the three
+loops, and with the eye monitor it locks 5 of its 6 points at 0 ppm. With
+CODE_STEP 7 to 15 the loop with the eye monitor locks 505 of 837 points,
+against 506 without it and 289 for the frozen loop, but at +100 ppm it
+locks 156 against 227 for the frozen loop, because steps 8 to 11 with
+latencies above about 20 lock only with the frozen loop.
 
 5.2 Start phases
 ----------------

@@ -126,6 +126,16 @@ it. Against them, three points lock later in release 1.2 and release 1.3
 (by 38, 191 and 2 cycles) and two earlier. The eye monitor itself moves
 none of them.
 
+Outside the grid, with ``--steps 7,8,...,15`` and ``--latencies 0`` on the
+same model:
+
+.. code-block:: text
+
+   CODE_STEP 7 to 15:  points locked with every seed: 505 of 837
+                       +100 ppm 156 of 279, 0 ppm 279 of 279, -100 ppm 70 of 279
+   CODE_LATENCY 0:     points locked with every seed: 5 of 18
+                       +100 ppm 0 of 6, 0 ppm 5 of 6, -100 ppm 0 of 6
+
 4 Not covered
 =============
 

@@ -349,8 +349,10 @@ Known weaknesses of release 1.3:
   tile's draw (record Release 1.3 tile).
 - Tile power at the workload rises by 0.57 mW against release 1.1
   (19.24 mW), and the block's by 4.6 mW (167.09 mW).
-- CODE_LATENCY 0, and CODE_STEP 7 to 15, were run on release 1.2's model
-  (record Model grid on new seeds), not on release 1.3's.
+- Outside the grid, CODE_LATENCY 0 locks at neither +100 nor -100 ppm,
+  and CODE_STEP 7 to 15 locks 505 of 837 points (289 in release 1.1) but
+  156 of 279 at +100 ppm (227 in release 1.1), on release 1.3's model
+  (loop analysis, section 5).
 
 Release 1.2's configurations (signoff/midge_lane_eco1.toml and
 signoff/midge_eco1.toml) are no longer built. Their verdicts, SIGNOFF OPEN
