@@ -7,15 +7,17 @@
 # in build/, the tile is laid out from the copy's RTL, and release 1.1's
 # routed top is finished with the new tile's views.
 
-ECO          ?= eco2
+ECO          ?= eco3
 ECO_DIR       = eco/$(ECO)
 ECO_WORK      = build/$(ECO)
 ECO_SRC       = $(ECO_WORK)/src
 ECO_STAMPS    = $(ECO_WORK)/stamps
 
-# Patch sets applied in order: eco2 is written on top of eco1
+# Patch sets applied in order: eco2 is written on top of eco1, and eco3 on
+# top of eco2
 ECO_CHAIN_eco1 = eco1
 ECO_CHAIN_eco2 = eco1 eco2
+ECO_CHAIN_eco3 = eco1 eco2 eco3
 ECO_PATCHES   = $(foreach set,$(ECO_CHAIN_$(ECO)),$(sort $(wildcard eco/$(set)/*.patch)))
 ECO_RUNS      = $(ECO_DIR)/runs.json
 ECO_SOURCES   = $(shell find rtl model tb designs -type f | sort) $(wildcard tests/cases/*)
@@ -81,10 +83,10 @@ $(ECOLANE_STAMPS)/synth: $(ECO_STAMPS)/src FORCE
 	$(call stage,ECOLANE,synth,,Design|Synthesis,$(ECOLANE_RTL) flow/midge_lane/flow.sdc flow/midge_lane/func.sdc,do-yosys-canonicalize do-yosys do-1_synth)
 	@grep -E "Chip area|cells$$" $(ECOLANE_REPORTS)/synth_stat.txt | tail -2
 
-# The tile of eco2 is laid out anew by the tile's own stages, from the
-# patched netlist, with the tile's floorplan, pins and settings. The cut of
-# eco1 on the routed tile (cone_cut.py, cut.tcl, recover.tcl, repair_cut.tcl
-# and tile_route.tcl) is not used by it.
+# The tiles of eco2 and eco3 are laid out anew by the tile's own stages,
+# from the patched netlist, with the tile's floorplan, pins and settings.
+# The cut of eco1 on the routed tile (cone_cut.py, cut.tcl, recover.tcl,
+# repair_cut.tcl and tile_route.tcl) is not used by them.
 eco-lane-floorplan: $(ECOLANE_STAMPS)/floorplan
 $(ECOLANE_STAMPS)/floorplan: $(ECOLANE_STAMPS)/synth FORCE
 	$(call stage,ECOLANE,floorplan,synth,Floorplan,flow/midge_lane/floorplan.tcl flow/midge_lane/pins.tcl flow/midge_lane/grid.tcl flow/common/scan_chains.tcl,do-floorplan)
