@@ -157,19 +157,23 @@ def datapath_plan():
     plan = cases.LimitsPlan()
     marks = {}
 
-    # cp2 in every tile, LMS held
-    plan.accesses("zero", [cases.write_all(lane.CTRL, 0x3), cases.write_all(lane.TAP_POST2, POST2_ALL)]
+    # cp2 in every tile, LMS and the loop held (CTRL = 0x1). The loop stays
+    # held for the whole run: with fixed words its code would move at edges
+    # that depend on where the bench's packets land, and every sample of a
+    # zero word lies at zero, which the eye monitor counts while the loop and
+    # LMS run. The loop's RTL does not depend on NUM_TAPS.
+    plan.accesses("zero", [cases.write_all(lane.CTRL, 0x1), cases.write_all(lane.TAP_POST2, POST2_ALL)]
                   + [write(index, lane.TAP_POST2, value) for index, value in sorted(POST2_LANES.items())])
     plan.words("early", 30)
     plan.words("late", 30)
     plan.words("early_eighth", 20)
     marks["written"] = plan.segments[-3][1]
 
-    # LMS on with the moment 2 * cp2 = 24 outside a window of 8. On zero words
-    # two steps are taken and the next is refused, so the taps are the same
-    # wherever the CTRL write lands.
+    # LMS on (CTRL = 0x5) with the moment 2 * cp2 = 24 outside a window of 8.
+    # On zero words two steps are taken and the next is refused, so the taps
+    # are the same wherever the CTRL write lands.
     plan.accesses("zero", [cases.write_all(lane.TAP_POST2, 12), cases.write_all(lane.CENTROID_WINDOW, 8),
-                           cases.write_all(lane.CTRL, 0x7)])
+                           cases.write_all(lane.CTRL, 0x5)])
     plan.words("early", 40)
     marks["adapting"] = plan.segments[-1][1]
     plan.words("late", 40)
