@@ -22,7 +22,7 @@ ECO_PATCHES   = $(foreach set,$(ECO_CHAIN_$(ECO)),$(sort $(wildcard eco/$(set)/*
 ECO_RUNS      = $(ECO_DIR)/runs.json
 ECO_SOURCES   = $(shell find rtl model tb designs -type f | sort) $(wildcard tests/cases/*)
 
-.PHONY: eco-src eco-lane-synth eco-lane-cut eco-lane-route eco-lane-gds eco-lane-views
+.PHONY: eco-src eco-lane-synth eco-lane-cut eco-lane-route eco-lane-vt eco-lane-gds eco-lane-views
 
 # ============================================================================
 # Patched sources
@@ -112,9 +112,20 @@ $(ECOLANE_STAMPS)/route: $(ECOLANE_STAMPS)/grt FORCE
 	$(call stage,ECOLANE,route,grt,Routing|Routed repair,flow/common/route_eco.tcl flow/midge_lane/flow.sdc flow/midge_lane/func.sdc,run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -E "^ECO" $(ECOLANE_LOGS)/5_2_route.log
 
+# A setup miss of a few picoseconds left by the routed repair's last round
+# is cleared on the routed database by swapping cells of the worst paths to
+# a faster threshold flavour of the same footprint, which moves no wire
+# (flow/eco/vt_swap.tcl, settings in flow/eco/vt.mk).
+include flow/eco/vt.mk
+
+eco-lane-vt: $(ECOLANE_STAMPS)/vt
+$(ECOLANE_STAMPS)/vt: $(ECOLANE_STAMPS)/route FORCE
+	$(call stage,ECOLANE,vt,route,Threshold swap,flow/eco/vt_swap.tcl flow/eco/vt.mk flow/midge_lane/flow.sdc,run RUN_SCRIPT=$(ROOT)/flow/eco/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt VT_SWAP_MARGIN=$(VT_SWAP_MARGIN) VT_SWAP_LIMIT=$(VT_SWAP_LIMIT))
+	@grep -E "^VT" $(ECOLANE_LOGS)/5_4_vt.log
+
 eco-lane-gds: $(ECOLANE_STAMPS)/gds
-$(ECOLANE_STAMPS)/gds: $(ECOLANE_STAMPS)/route FORCE
-	$(call stage,ECOLANE,gds,route,Finishing,,do-finish do-gds)
+$(ECOLANE_STAMPS)/gds: $(ECOLANE_STAMPS)/vt FORCE
+	$(call stage,ECOLANE,gds,vt,Finishing,,do-finish do-gds)
 
 # Hand-off views of the ECO'd tile, written as those of the frozen tile
 ECOLANE_VIEWS = $(ECO_WORK)/views/midge_lane
