@@ -279,7 +279,9 @@ CODE_LATENCY before CTRL leaves LMS running longer from reset, which lost 9
 of 32 model runs at -100 ppm against 2 with CTRL written first. The slicer
 level of 28 suits the bench channel, whose interpolated eye at -100 ppm is
 smaller than the nominal level of 32 assumes. It is to be checked against
-the ADC's amplitude on the chip's own channel.
+the ADC's amplitude on the chip's own channel. The lock figures of section
+8.3 cover SLICER_LEVEL 24 to 35 in step 4, a quarter below to a tenth
+above the bench eye's inner level of 32.
 
 A write packet takes at least 12 clk_mgmt cycles (seven request and five
 response bytes), or 82 clk_core cycles, so the order takes at least about
@@ -377,22 +379,46 @@ lock          top    5 + 8L in lane L               +10 ppm   0 of 200,200
 lock          top    35, 37, 5, 13, 61, 36, 38, 39  -10 ppm   0 of 200,200
 ============  =====  =============================  ========  ======================
 
+Three further segments write SLICER_LEVEL 24 in step 4 of the order, a
+quarter below the bench eye's inner level, and are checked in the same
+way.
+
+============  =====  =============================  ==============  ==============
+Run           Bench  Start phase (1/64 UI)          Offset          Wrong
+                                                                    decisions
+============  =====  =============================  ==============  ==============
+lock_plus     tile   0                              0               0
+lock_minus    tile   22, at the false zero          0               0
+lock          top    0 in lanes 0 to 4; 25, 29, 22  0, +10, -10,    0 of 200,200
+                     in lanes 5 to 7                +100, -100 ppm
+                                                    in lanes 0 to
+                                                    4; 0 in 5 to 7
+============  =====  =============================  ==============  ==============
+
 The tile segments report 0 model mismatches. In the top segments the
 start-up order is sent as broadcast packets, each once the one before is
 answered, and the lanes' last wrong decisions fall at edges 1,459 to
-2,194.
+2,699.
 
 8.3 Range
 ---------
 
 The order was run on the model over the grid of the loop analysis
-(section 5.1), which starts every run from phase 0, and over start phases
-0 to 62 in steps of 2/64 UI at the reset values of the step and latency
+(section 5.1), which starts every run from phase 0 with SLICER_LEVEL 28,
+and over start phases 0 to 63 at the reset values of the step and latency
+with SLICER_LEVEL 24, 25, 28, 32 and 35 in step 4, three and four taps
 (loop analysis, section 5.2). A run counts as locked when no decision is
 wrong in its last 1,000 of 5,000 cycles. At ADC step 4 and tile latency 6
-a lane locks from any start phase within 5,000 cycles at 0, +10, -10,
-+100 and -100 ppm. Other steps and latencies have been run from phase 0
-only.
+with SLICER_LEVEL 28 a lane locks from any start phase within 5,000 cycles
+at 0, +10, -10, +100 and -100 ppm, with three or four taps, with the
+grid's seeds. Over the five
+levels 9,520 of 9,600 runs lock. Of the 80 misses, 78 leave 1 to 9 words
+with a wrong decision in the last 1,000 cycles at the detector's own zero,
+62 of them at level 35 and 69 at -100 ppm, and the loop without the eye
+monitor misses 76 of these 78 too; two lock late, the later with its last
+wrong decision at edge 4,754. On three further seeds 9,463 of 9,600 runs
+lock, 1,919 of 1,920 at level 28, and seven lock late, by edge 4,911. Other steps and
+latencies have been run from phase 0 only, at SLICER_LEVEL 28.
 
 9 Hand-off views
 ================
@@ -461,9 +487,10 @@ routed database and takes the new tile's views. The sign-off state of
 this design is given in the README's open items.
 
 The lock figures cover start phase 0 over the whole grid of the loop
-analysis and every start phase at ADC step 4 and tile latency 6
-(section 8.3). Other steps and latencies have not been run from other
-start phases, and grid points that do not lock stay listed under
+analysis at SLICER_LEVEL 28, and every start phase at ADC step 4 and tile
+latency 6 with SLICER_LEVEL 24 to 35 (section 8.3). Other steps and
+latencies have not been run from other start phases or at other levels,
+and grid points and level sweep runs that do not lock stay listed under
 loop_stability. The slicer level of 28 in the start-up order suits the
 bench channel and is to be checked on the chip's own channel.
 

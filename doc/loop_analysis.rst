@@ -246,7 +246,7 @@ The grid of the specification's loop is run with this command:
 
 .. code-block:: text
 
-   python3 eco/eco1/loop_grid.py --model-dir build/eco2/src/model --order current --jobs 8
+   python3 eco/eco1/loop_grid.py --model-dir build/eco3/src/model --order current --jobs 8
 
 The points locked by each loop are given in the following table, with the
 grid's seeds and with three further seeds (5EED0001, 5EED0002 and
@@ -258,6 +258,9 @@ Release  Loop                                    Grid seeds      New seeds
 1.1      Frozen model, sections 2 to 4           426 of 558      441 of 558
 1.2      Led window and LMS hold                 539 of 558      544 of 558
 1.3      Led window, LMS hold and eye monitor    557 of 558      557 of 558
+         counting wide errors
+1.4      Led window, LMS hold and eye monitor    557 of 558      557 of 558
+         counting samples near zero
 =======  ======================================  ==============  ==============
 
 The grid of the led window and LMS hold without the eye monitor is given
@@ -308,42 +311,91 @@ latencies of 8 or more, step 1 at latencies 1 to 5 and step 6 at latency
 stay listed under loop_stability.
 
 Two settings outside the grid were also run. CODE_LATENCY 0, where pend
-is always 0, locks at neither +100 nor -100 ppm with any of the three
-loops, and with the eye monitor it locks 5 of its 6 points at 0 ppm. With
-CODE_STEP 7 to 15 the loop with the eye monitor locks 505 of 837 points,
-against 506 without it and 289 for the frozen loop, but at +100 ppm it
-locks 156 against 227 for the frozen loop, because steps 8 to 11 with
-latencies above about 20 lock only with the frozen loop.
+is always 0, locks at neither +100 nor -100 ppm with any of the loops, and
+with either eye monitor it locks 5 of its 6 points at 0 ppm. With
+CODE_STEP 7 to 15 the loop with release 1.4's eye monitor locks 505 of
+837 points, as release 1.3's did, against 506 without a monitor and 289
+for the frozen loop, but at +100 ppm it locks 156 against 227 for the
+frozen loop, because steps 8 to 11 with latencies above about 20 lock
+only with the frozen loop.
 
-5.2 Start phases
-----------------
+5.2 Start phases and slicer levels
+----------------------------------
 
 The grid starts every run from phase 0, where the ADC samples near the
-detector's own zero. The start phase is covered by a sweep at the reset
-values of the code step and latency (ADC step 4, tile latency 6), over
-start phases 0 to 62 in steps of 2 (1/64 UI), at 0, +10, -10, +100 and
--100 ppm, with the grid's three seeds and the start-up order of the
-integration notes (section 8.1). Each run lasts 5,000 cycles and is locked
-when no decision is wrong in its last 1,000 cycles. The results are given
-in the following table.
+detector's own zero, and writes SLICER_LEVEL 28. The start phase and the
+slicer level are covered by a sweep at the reset values of the code step
+and latency (ADC step 4, tile latency 6), over start phases 0 to 63 (1/64
+UI), at 0, +10, -10, +100 and -100 ppm, with the grid's three seeds, three
+and four taps, and the start-up order of the integration notes (section
+8.1) with SLICER_LEVEL 24, 25, 28, 32 or 35 in its step 4. These levels run
+from a quarter below to a tenth above the bench eye's inner level of 32.
+Each run lasts 5,000 cycles and is locked when no decision is wrong in its
+last 1,000 cycles. The sweep is run with this command:
 
-======================================  =========  ====  ======  ==========================
-Loop                                    Phases     Runs  Locked  Misses
-======================================  =========  ====  ======  ==========================
-Led window, LMS hold and eye monitor    0 to 62,   480   480     none
-                                        step 2
-Led window and LMS hold                 0 to 60,   240   202     9 at 0 ppm, 14 at +10 ppm,
-                                        step 4                   15 at -10 ppm, none at
-                                                                 +100 or -100 ppm
-======================================  =========  ====  ======  ==========================
+.. code-block:: text
 
-With the eye monitor the last wrong decision of any run comes
-2,133 cycles after release. Without it, the runs that miss
-start at phases 20 to 48 at 0 and +10 or -10 ppm and settle at one of the
-false zeros of section 1. At +100 and -100 ppm the drift carries the loop
-past them.
+   python3 eco/eco3/level_sweep.py --model-dir build/eco3/src/model --jobs 8
+
+The runs locked of 960 (64 phases, 5 offsets, 3 seeds) are given in the
+following table for the three loops. In brackets are the missed runs that
+leave only 1 to 9 words with a wrong decision in their last 1,000 cycles.
+
+=====  =====  ===================  ===================  ===================
+Taps   Level  Release 1.2: led     Release 1.3: eye     Release 1.4: eye
+              window, LMS hold     monitor on wide      monitor on samples
+                                   errors               near zero
+=====  =====  ===================  ===================  ===================
+3      24     946 (2)              0                    958 (2)
+3      25     935                  505                  959
+3      28     797 (2)              960                  960
+3      32     795                  960                  959
+3      35     723 (28)             932 (28)             931 (29)
+4      24     952 (8)              0                    954 (6)
+4      25     937 (3)              522                  960
+4      28     774 (2)              960                  960
+4      32     784 (8)              952 (8)              952 (8)
+4      35     718 (33)             925 (34)             927 (33)
+=====  =====  ===================  ===================  ===================
+
+Release 1.4 locks 9,520 of the 9,600 runs, release 1.3 6,716 and release
+1.2 8,361. Of release 1.4's 80 misses, 78 leave 1 to 9 wrong words in the
+last 1,000 cycles at the detector's own zero, 69 of them at -100 ppm and
+62 at level 35, where the slicer's outer threshold (70) lies 6 above the
+midpoint of the bench eye's inner and outer levels. Release 1.2's loop,
+which has no eye monitor, misses 76 of these 78 runs too. The other two
+are four-tap runs at level 24 and -10 ppm (phases 28 and 32, seed
+2A3B4C5D) that leave the false zero by themselves without the monitor;
+with it they are moved, lock with other taps and leave 1 and 3 wrong
+words. The last two misses lock late: at level 25 and -10 ppm from phase 41
+(seed 600DF00D) and at level 32 and +10 ppm from phase 41 (seed 2A3B4C5D),
+each with about 200 wrong words after cycle 4,000. In the second, LMS had
+moved the pre-cursor tap to about +0.47 while the loop sat at the false
+zero, and after the jump every LMS step was refused by the centroid rule
+(CENTROID_WINDOW 0), so the eye stayed closed at the detector's own zero
+and the monitor moved the lane away again; its last wrong decision comes
+at edge 4,754. In the locked runs the last wrong decision comes at edge
+3,949 at the latest.
+
+Release 1.3's monitor counted errors wider than half the level, which a
+slicer level off the eye's level gives at the detector's own zero (record
+Eye monitor at slicer levels off the eye), so it moved locked lanes at
+levels 24 and 25. Without a monitor, lanes that start near half a UI from
+the detector's own zero settle at one of the false zeros of section 1 at 0
+and +10 or -10 ppm. At +100 and -100 ppm the drift carries the loop past
+them.
+
+With three seeds not used before (5EED0001, 5EED0002 and 5EED0003),
+release 1.4 locks 9,463 of the 9,600 runs, 1,919 of the 1,920 at SLICER_LEVEL 28.
+Of the 137 misses, 130 leave 1 to 9 wrong words in the last 1,000 cycles
+(103 at level 35, 118 at -100 ppm), and seven lock late, with their last
+wrong decision at edges 4,235 to 4,911: three at level 24 and three at
+level 25, at 0 or +10 ppm, and one at level 28 (+10 ppm, phase 23, seed
+5EED0002). In that run LMS drove both taps to about -7 while the loop sat
+at the false zero, and the lane fell back to it after the monitor's jumps
+at edges 2,113 and 3,137, before it stayed after the third at 4,161.
 
 The lock figures of this analysis and of the integration notes therefore
-cover start phase 0 over the whole grid, and every start phase at step 4
-and latency 6. Other steps and latencies have not been run from other
-start phases.
+cover start phase 0 over the whole grid at SLICER_LEVEL 28, and every start
+phase at step 4 and latency 6 with SLICER_LEVEL 24 to 35. Other steps and
+latencies have not been run from other start phases or at other levels.

@@ -397,24 +397,30 @@ UI, which brings it near the detector's own zero.
 
 The monitor is enabled in a cycle when LOOP_EN and LMS_EN are set, the LMS
 hold of section 3.9 has ended and the valid bit of edge 6 is set. It counts
-wide errors in windows of 512 clk_core cycles. The windows run from the
-edge at which the tile leaves reset, whatever CTRL holds, so a window ends
-at every 512th edge after it. The rules are given in the following table,
-where ``err`` is the slicer error of position 0 at edge 6 (the value that
-``err_data`` carries) and ``L`` is SLICER_LEVEL.
+samples near zero in windows of 512 clk_core cycles. The windows run from
+the edge at which the tile leaves reset, whatever CTRL holds, so a window
+ends at every 512th edge after it. The rules are given in the following
+table, where ``err`` is the slicer error of position 0 at edge 6 (the value
+that ``err_data`` carries), ``d`` its decision and ``L`` is SLICER_LEVEL.
 
-==============  ==========================================================
-Item            Rule
-==============  ==========================================================
-Wide error      ``|err| > L >> 1``
-Count           Increments at each edge at which the monitor is enabled
-                and the error is wide, and stops at 192
-Closed eye      At the last edge of a window, the monitor is enabled and
-                the count including that edge is 192 or more (three
-                eighths of the window)
-Jump            ``jump`` is high for the edge after a closed eye is marked
-Clear           The count is cleared at the last edge of every window
-==============  ==========================================================
+=================  =======================================================
+Item               Rule
+=================  =======================================================
+Sample near zero   ``d`` is +1 and ``err < -(L >> 1)``, or ``d`` is -1 and
+                   ``err > L >> 1``: an inner decision whose error is
+                   wider than half the level and points towards zero
+Count              Increments at each edge at which the monitor is enabled
+                   and the sample is near zero, and stops at 32
+Closed window      At the last edge of a window, the monitor is enabled and
+                   the count including that edge is 32 or more (a
+                   sixteenth of the window)
+Jump               ``jump`` is high for the edge after the second of two
+                   closed windows in a row. The window after a jump starts
+                   a new pair, so two more closed windows are needed for
+                   the next jump.
+Clear              The count is cleared at the last edge of every window.
+                   A window that is not closed ends a pair.
+=================  =======================================================
 
 At the edge at which ``jump`` is high, ``p`` takes 2^29 in place of the
 term from ``e_sum`` if the loop runs at that edge (section 3.8), and the
@@ -427,10 +433,23 @@ counts only from the end of the LMS hold, the window that ends at the
 1,024th edge after reset holds at most 129 enabled cycles, and the first
 jump can come at the 1,537th edge.
 
-The count runs only while LMS runs, because the fraction of wide errors
-depends on the taps. At a false zero 0.50 to 0.55 of the position-0
-errors are wide. Once LMS has converged at the detector's own zero none
-are, and with the taps at 0 there are 0.37 to 0.40.
+A symbol sampled near the detector's own zero lies near its level of the
+received eye, whatever SLICER_LEVEL holds. A slicer level that differs from
+the eye's level widens the errors of every symbol (an outer symbol's error
+is about three times the difference), but brings no sample near zero while
+the eye's inner level stays above ``L / 2``. Near a false zero the samples
+fall between symbols, and a transition between opposite symbols gives a
+sample near zero. On the bench channel, with SLICER_LEVEL 24 to 35 and
+three or four taps, windows of a loop held at a false zero count 35 to 144
+samples near zero (median 84), and windows after lock with no wrong
+decision count at most 22 (record Eye monitor at slicer levels off the
+eye). The count runs only while LMS runs, because with the taps at 0 the
+eye is closed by intersymbol interference.
+
+A closed window alone makes no jump, because a cycle slip also brings
+samples near zero: while the loop pulls in a frequency step, as in the
+bench's lock_rewrite run, a window can close once. A loop held at a false
+zero keeps every window closed.
 
 The monitor adds no register field, pin or pipeline stage. Its jump
 enters the loop filter at edge 9, so the loop latency of section 3.3 is
@@ -448,8 +467,9 @@ edge 7, and the loop filter the bits of edges 8 and 9.
 The tile's internal reset is its ``rst_n`` input registered once. It resets
 the valid bits, the loop state (r = 4*2^24, f = 0, code = 0, mu = 4),
 the phase code history and output, the taps, the counters (the LMS hold
-and the eye monitor's cycle and error counts included) and the
-configuration registers. The datapath registers have no reset.
+and the eye monitor's cycle and sample counts and closed-window flag
+included) and the configuration registers. The datapath registers have no
+reset.
 
 3.12 Register access
 --------------------

@@ -265,3 +265,29 @@ steps 8 to 11 and latencies above about 20, release 1.1 locks at +100 ppm
 and release 1.2 does not. The cause was not traced. Steps above 6 are
 outside the target's grid, and this loss stays listed as a known
 weakness.
+
+7 Release 1.4
+=============
+
+The same runs on release 1.4's model (build/eco3/src, eye monitor on
+samples near zero), with these commands on 6 and 8 processes:
+
+.. code-block:: text
+
+   python3 eco/eco1/loop_grid.py --model-dir build/eco3/src/model --jobs 6
+   python3 eco/eco1/loop_grid.py --model-dir build/eco3/src/model --jobs 6 --seeds 5eed0001,5eed0002,5eed0003
+   python3 eco/eco1/loop_grid.py --model-dir build/eco3/src/model --jobs 8 --steps 7,8,9,10,11,12,13,14,15
+   python3 eco/eco1/loop_grid.py --model-dir build/eco3/src/model --jobs 8 --latencies 0
+
+=============================  ==============  ======================================
+Run                            Points locked   Misses
+=============================  ==============  ======================================
+Grid, grid's seeds             557 of 558      step 6, latency 26, +100 ppm, one seed
+Grid, new seeds                557 of 558      step 2, latency 31, -100 ppm, one seed
+CODE_STEP 7 to 15              505 of 837      156 of 279 at +100 ppm, 279 of 279 at
+                                               0 ppm, 70 of 279 at -100 ppm
+CODE_LATENCY 0                 5 of 18         none of 6 at +100 or -100 ppm
+=============================  ==============  ======================================
+
+The points locked equal release 1.3's (loop analysis, section 5.1). The grid's latest lock is 3,915 cycles
+after release on the grid's seeds and 3,160 on the new ones.

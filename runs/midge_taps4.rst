@@ -38,8 +38,9 @@ this is an own test, run by CI.
   negative values, truncation to six bits, a broadcast write read back from
   all eight tiles, a write to one lane, and the other taps unchanged. Every
   response byte is compared.
-- Datapath run: fixed ADC words with cp2 written to 31 in most tiles, -25
-  in lane 3 and 9 in lane 6, then LMS with a centroid window of 8, so that
+- Datapath run: fixed ADC words with the loop held, cp2 written to 31 in
+  most tiles, -25 in lane 3 and 9 in lane 6, then LMS with a centroid
+  window of 8, so that
   the rule with M = cp1 + 2 cp2 - cm1 decides. Every lane output is
   compared with the model on every cycle. The case generator also fails if
   a three-tap model of the same run leaves any lane's outputs unchanged, or
@@ -62,6 +63,21 @@ Final line                             TAPS4 FAIL        TAPS4 PASS
 Before the fix the first difference is at edge 785 in every lane, the
 first word after cp2 is written. On build/eco2/src (release 1.3, with the
 eye monitor) the test passes in 46 s, most of it the Verilator build.
+
+On build/eco3/src (release 1.4) the datapath run first failed with 5,608
+of 21,024 lane-cycles different. Every sample of a zero word lies at zero,
+which release 1.4's eye monitor counts while the loop and LMS run, and the
+model jumped at edge 1,545 where the bench jumped at 2,058: the model
+places the CTRL write that starts LMS at edge 879, the bench's packet
+lands after edge 1,032, and the monitor's windows close in pairs from
+different windows. Holding only the loop from that write left lane 3's
+code moving on its integrator until the landing edge (243 lane-cycles
+different). The run now writes CTRL = 0x1 at the start and 0x5 for LMS,
+so the loop is held throughout. The run's words are fixed, so the loop
+had no channel to follow, and the loop's RTL does not depend on NUM_TAPS;
+the loop is no longer compared in this run. With the change the test
+passes on build/eco3/src (27 of 27 packets, 0 of 21,024 lane-cycles) and
+still fails on release 1.2's sources (17 checks failed).
 
 3 Open
 ======

@@ -39,3 +39,5 @@ midge_eco1_run3,midge,gds,0.077,0.000,0.010,0.000,0,3037.2,"top's routed databas
 midge_lane_r13_trial,midge_lane,grt,,,,,,,"release 1.3 tile, first eye monitor (window restarted while LMS is off, closed at 128); stopped at routing when the monitor was changed; clock-tree WNS -144 ps (release 1.1 -157 ps)"
 midge_lane_r13,midge_lane,gds,0.004,0.000,0.010,0.000,0,4802.1,"release 1.3 tile laid out anew from build/eco2/src (eco1 and eco2 patches); three repair rounds (-11.3, -81.0, +3.9 ps); 36,440 placed cells, 58.16%; 19.24 mW; LEF equal to release 1.1's; sign-off PASS, 28 passed"
 midge_r13,midge,gds,0.077,0.000,0.010,0.000,0,3037.2,"release 1.1's routed top finished with the release 1.3 tile's views; top LEF equal to release 1.1's; 167.09 mW (tiles 153.96); sign-off PASS, 31 passed; joined IR VDD 1.394%, VSS 1.119%"
+midge_lane_r14,midge_lane,gds,0.014,0.000,0.010,0.000,0,4837.9,"release 1.4 tile laid out anew from build/eco3/src (eco1, eco2 and eco3 patches); three repair rounds (-5.4, -59.7, -6.8 ps), final -2.2 ps, then one buffer swapped to SLVT by the threshold swap stage (+13.6 ps); 36,692 placed cells, 58.59%; 19.50 mW; LEF equal to release 1.1's; sign-off PASS, 28 passed"
+midge_r14,midge,gds,0.077,0.000,0.010,0.000,0,3037.2,"release 1.1's routed top finished with the release 1.4 tile's views; top LEF equal to release 1.1's; 169.13 mW (tiles 156.00); sign-off PASS, 31 passed; joined IR VDD 1.471%, VSS 1.103%"

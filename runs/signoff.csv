@@ -44,6 +44,21 @@ midge_eco2,setup_slack_ns,0.076989
 midge_eco2,synth_cells,16916
 midge_eco2,timed_endpoints,20050
 midge_eco2,wire_length_um,173164
+midge_eco3,bench_loop_latency_cycles,13
+midge_eco3,bench_symbols_per_cycle,200
+midge_eco3,cell_area_um2,3037.23
+midge_eco3,core_area_um2,86841.4
+midge_eco3,die_area_um2,90000
+midge_eco3,excepted_endpoints,214
+midge_eco3,exceptions,15
+midge_eco3,hold_slack_ns,0.01001
+midge_eco3,max_delays_ns,0.94
+midge_eco3,period_ns,0.94118
+midge_eco3,power_mw,169.134
+midge_eco3,setup_slack_ns,0.076989
+midge_eco3,synth_cells,16916
+midge_eco3,timed_endpoints,20050
+midge_eco3,wire_length_um,173164
 midge_lane,bench_loop_latency_cycles,11
 midge_lane,bench_symbols_per_cycle,25
 midge_lane,cell_area_um2,4870.06
@@ -86,3 +101,17 @@ midge_lane_eco2,setup_slack_ns,0.0039
 midge_lane_eco2,synth_cells,36185
 midge_lane_eco2,timed_endpoints,11644
 midge_lane_eco2,wire_length_um,143063
+midge_lane_eco3,bench_loop_latency_cycles,11
+midge_lane_eco3,bench_symbols_per_cycle,25
+midge_lane_eco3,cell_area_um2,4837.91
+midge_lane_eco3,core_area_um2,8328.1
+midge_lane_eco3,die_area_um2,8398.08
+midge_lane_eco3,excepted_endpoints,0
+midge_lane_eco3,exceptions,2
+midge_lane_eco3,hold_slack_ns,0.010058
+midge_lane_eco3,period_ns,0.94118
+midge_lane_eco3,power_mw,19.5002
+midge_lane_eco3,setup_slack_ns,0.013643
+midge_lane_eco3,synth_cells,36680
+midge_lane_eco3,timed_endpoints,11640
+midge_lane_eco3,wire_length_um,144002

@@ -154,3 +154,15 @@ folder (records Release 1.3 tile and Release 1.3 top), each first through
 The top's two runs came after its lock run gained its third start-phase
 segment. The run before that change also read SIGNOFF PASS (31 passed)
 with three surviving mutants instead of two.
+
+Release 1.4
+===========
+
+The tile of release 1.4 and the top with it were signed off in one build
+folder (records Release 1.4 tile and Release 1.4 top) through ``make
+eco-signoff-checks``.
+
+.. code-block:: text
+
+   SIGNOFF PASS midge_lane_eco3: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS midge_eco3: 31 passed; not applicable: antenna, faults, record
