@@ -205,3 +205,32 @@ still sets at the 32nd sample near zero, and the saturation at 32 and the
 clear at the end of a window are unchanged. A model of the register,
 stepped from each clear through 0 to 44 samples, gave the same closed
 result in every case, so no bench run can tell it apart.
+
+5 Bench
+=======
+
+The new segments (verification plan, lock runs; integration notes,
+section 8.2) were run with ``signoff run ... --only design,bench`` on two
+copies: eco3's patches of the case generators and benches applied on top
+of eco1 and eco2 alone (release 1.3's RTL and model, written as a scratch
+patch set ``eco3t`` with ``make eco-src ECO=eco3t
+ECO_CHAIN_eco3t="eco1 eco2 eco3t"`` and removed afterwards), and
+build/eco3/src. With release 1.3 every new segment fails and every old one
+passes, with no mismatch against the model; with release 1.4 both benches
+pass.
+
+.. code-block:: text
+
+   release 1.3, tile lock_plus:  window edges 39513 to 40512, ADC step 4 latency 6: 6289 of 25000 symbols differ
+   release 1.3, tile lock_minus: window edges 44577 to 45576, ADC step 4 latency 6: 5207 of 25000 symbols differ
+   release 1.3, top lock:        lock_phase_level: decisions checked from edge 4000 to 5000, 51991 of 200200 symbols differ
+   release 1.4, tile lock_plus:  window edges 39513 to 40512, ADC step 4 latency 6: 0 of 25000 symbols differ
+   release 1.4, tile lock_minus: window edges 44577 to 45576, ADC step 4 latency 6: 0 of 25000 symbols differ
+   release 1.4, top lock:        lock_phase_level: decisions checked from edge 4000 to 5000, 0 of 200200 symbols differ
+
+In the top's lock_phase_level segment with release 1.4 the lanes make
+their last wrong decisions at edges 1,497 to 1,529 (lanes 0 to 4, phase 0)
+and 2,590 to 2,699 (lanes 5 to 7). The segment was chosen from the top's
+model with the monitor held off, in which lanes 6 and 7 stay at the false
+zero (last wrong decisions at edges 4,061 and 5,000) and lane 5 leaves it
+by itself.
