@@ -302,15 +302,15 @@ the top of the checkout.
 
 .. code-block:: text
 
-   python3 build/eco2/src/model/midge_loop_startup.py --out build/eco2/src/tests/cases
+   python3 build/eco3/src/model/midge_loop_startup.py --out build/eco3/src/tests/cases
    verilator --binary --timing -j 1 -Wno-fatal --top-module midge_lane_tb \
-       -Mdir build/loopstart/obj_root build/eco2/src/tb/midge_lane_tb.sv \
-       tests/models/ICGx1_ASAP7_75t_L.v build/eco2/src/rtl/midge_clock_gate.v \
-       build/eco2/src/rtl/midge_interp.v build/eco2/src/rtl/midge_ffe.v \
-       build/eco2/src/rtl/midge_slicer.v build/eco2/src/rtl/midge_ted.v \
-       build/eco2/src/rtl/midge_loop.v build/eco2/src/rtl/midge_eye.v \
-       build/eco2/src/rtl/midge_lms.v build/eco2/src/rtl/midge_lane_regs.v \
-       build/eco2/src/rtl/midge_lane.v
+       -Mdir build/loopstart/obj_root build/eco3/src/tb/midge_lane_tb.sv \
+       tests/models/ICGx1_ASAP7_75t_L.v build/eco3/src/rtl/midge_clock_gate.v \
+       build/eco3/src/rtl/midge_interp.v build/eco3/src/rtl/midge_ffe.v \
+       build/eco3/src/rtl/midge_slicer.v build/eco3/src/rtl/midge_ted.v \
+       build/eco3/src/rtl/midge_loop.v build/eco3/src/rtl/midge_eye.v \
+       build/eco3/src/rtl/midge_lms.v build/eco3/src/rtl/midge_lane_regs.v \
+       build/eco3/src/rtl/midge_lane.v
    build/loopstart/obj_root/Vmidge_lane_tb +test=startup_s4_l6_plus
    build/loopstart/obj_root/Vmidge_lane_tb +test=startup_s4_l6_minus
 
