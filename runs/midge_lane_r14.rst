@@ -82,6 +82,9 @@ command with signoff/midge_lane_eco3.toml and the own checks.
    pass midge_lane VDD: 0.444% at 1.25 x peak (at most 0.75%), 3.11 mV at (54.6, 1.4)
    pass midge_lane VSS: 0.386% at 1.25 x peak (at most 0.75%), 2.71 mV at (54.1, 1.6)
 
+``signoff run signoff/midge_lane_eco3.toml --release``, run afterwards,
+passed with the same figures (SIGNOFF PASS, 29 passed).
+
 The abstract (LEF) written from the new layout is byte-equal to release
 1.1's and 1.3's, so the top places it unchanged. The Liberty views differ.
 

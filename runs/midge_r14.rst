@@ -54,8 +54,9 @@ and its hold at FF (+6.4 ps) lies 3.7 ps below the tile's own +10.1 ps
 (release 1.3: +10.0 ps flat against +10.1 ps alone). The worst hold path
 was not read further.
 
-The levels check reads the tile's sign-off report (SIGNOFF PASS, 28
-passed), and the frozen check passes on netlist, placement, clock tree,
+``signoff run signoff/midge_eco3.toml --release``, run afterwards, passed
+(SIGNOFF PASS, 32 passed). The levels check reads the tile's sign-off
+report (SIGNOFF PASS, 28 passed), and the frozen check passes on netlist, placement, clock tree,
 pins and outline against release 1.1's routed top. The top's setup, hold
 and slew are release 1.1's (+77.0 ps, +10.0 ps, 289.0 ps), since its own
 cells and wires are unchanged. The block's power at the workload is

@@ -159,10 +159,15 @@ Release 1.4
 ===========
 
 The tile of release 1.4 and the top with it were signed off in one build
-folder (records Release 1.4 tile and Release 1.4 top) through ``make
-eco-signoff-checks``.
+folder (records Release 1.4 tile and Release 1.4 top), each first through
+``make eco-signoff-checks`` and then with ``signoff run ... --release``
+(tile on CPUs 0 to 2 at 3 threads, top on CPUs 3 to 14 at 12).
 
 .. code-block:: text
 
    SIGNOFF PASS midge_lane_eco3: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS midge_lane_eco3: 29 passed; not applicable: frozen, macros, antenna, levels, faults
    SIGNOFF PASS midge_eco3: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS midge_eco3: 32 passed; not applicable: antenna, faults
+
+The release runs drew the same mutants and left the same survivors.

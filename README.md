@@ -125,7 +125,8 @@ the new tile's views, its netlist, placement, clock tree, pins and outline
 kept (frozen check).
 
 The tile reads SIGNOFF PASS with signoff/midge_lane_eco3.toml (28 passed)
-and the top with signoff/midge_eco3.toml (31 passed). The own checks pass
+and the top with signoff/midge_eco3.toml (31 passed), and `signoff run
+--release` passes on both (tile 29 passed, top 32 passed). The own checks pass
 on both levels: scan shift through 2,860 and 26,941 flip-flops, flat
 timing in both modes at SS and FF, floorplan, clocks and SLVT, the
 four-state reset simulation, IR maps and joined IR. `make eco-handoff`
