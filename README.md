@@ -160,9 +160,10 @@ Release 1.4 against releases 1.3 and 1.1:
 | Top setup, hold, worst slew | +77.0 ps, +10.0 ps, 289.0 ps | unchanged | unchanged |
 | Top static drop, VDD and VSS | 1.05% (worst rail) | 1.01% and 1.07% | 1.01% and 1.08% |
 
-The model figures come from the models of build/eco2/src (release 1.3)
-and build/eco3/src (release 1.4), as the loop analysis (section 5) gives
-them, and from the frozen model (release 1.1). The layout figures of
+The model figures come from the models of build/eco1/src (release 1.2),
+build/eco2/src (release 1.3) and build/eco3/src (release 1.4), as the
+loop analysis (section 5) and the record Eye monitor at slicer levels off
+the eye give them, and from the frozen model (release 1.1). The layout figures of
 release 1.1 are those of release run 3, and those of releases 1.3 and 1.4
 come from the sign-off runs of their builds (records Release 1.3 tile,
 Release 1.3 top, Release 1.4 tile and Release 1.4 top).
@@ -414,8 +415,9 @@ Known weaknesses of release 1.4:
   the workload rises by 0.83 mW against release 1.1 (19.50 mW), and the
   block's by 6.7 mW (169.13 mW).
 - Outside the grid, CODE_LATENCY 0 locks at neither +100 nor -100 ppm,
-  and CODE_STEP 7 to 15 locks 505 of 837 points (289 in release 1.1) but 156 of 279 at +100 ppm
-  (227 in release 1.1), on release 1.4's model as on release 1.3's (loop analysis, section 5.1).
+  and CODE_STEP 7 to 15 locks 505 of 837 points (289 in release 1.1) but
+  156 of 279 at +100 ppm (227 in release 1.1), on release 1.4's model as
+  on release 1.3's (loop analysis, section 5.1).
 
 Release 1.2's configurations (signoff/midge_lane_eco1.toml and
 signoff/midge_eco1.toml) are no longer built. Their verdicts, SIGNOFF OPEN
