@@ -84,8 +84,9 @@ offsets, three seeds, three and four taps). "Few" counts the missed runs
 whose last 1,000 cycles hold 1 to 9 words with a wrong decision.
 
 ==================================================  ======  ======  ==========  ============
-Candidate                                           Runs    Few     lock_       Grid points
-                                                    missed          rewrite
+Candidate                                           Runs    Few     Rewrite     Grid points
+                                                    missed          run in the
+                                                                    model
 ==================================================  ======  ======  ==========  ============
 Closed at 24, one window                            109     77      not run     not run
 Closed at 28, one window, none in the window        77      76      not run     not run
