@@ -101,8 +101,9 @@ zero was often followed by another at the end of the next window: the
 loop and LMS took up to about 300 cycles to settle at the new phase, and
 their samples on the way closed that window too, so the lane alternated
 between the zeros (32 runs with hundreds of wrong words). Skipping the
-window after a jump cured this. With it, the bench's lock_rewrite run
-failed: when CODE_STEP, CODE_LATENCY, KP and KI are written in traffic and
+window after a jump cured this. With it, the model of the bench's
+lock_rewrite run no longer locked in its second segment, so the case
+generator stopped: when CODE_STEP, CODE_LATENCY, KP and KI are written in traffic and
 the offset turns from +100 to -100 ppm, the loop slips cycles while the
 integrator pulls in, and one window closed with 32 samples near zero
 (window counts 7, 4, 26, 32, 22 and 26 with the monitor off). The jump
