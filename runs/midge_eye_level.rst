@@ -113,7 +113,8 @@ closed windows in a row and starts a new pair after each jump.
 
 The four candidates were run on a copy of the model with the threshold
 and window rule as settings; the chosen one is the RTL and model of
-eco/eco3, and every figure of section 3 comes from build/eco3/src.
+eco/eco3. The figures of section 3 come from the models of the copies
+build/eco1/src, build/eco2/src and build/eco3/src.
 
 3 Results
 =========
