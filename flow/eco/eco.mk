@@ -7,17 +7,18 @@
 # in build/, the tile is laid out from the copy's RTL, and release 1.1's
 # routed top is finished with the new tile's views.
 
-ECO          ?= eco3
+ECO          ?= eco4
 ECO_DIR       = eco/$(ECO)
 ECO_WORK      = build/$(ECO)
 ECO_SRC       = $(ECO_WORK)/src
 ECO_STAMPS    = $(ECO_WORK)/stamps
 
-# Patch sets applied in order: eco2 is written on top of eco1, and eco3 on
-# top of eco2
+# Patch sets applied in order: each set is written on top of the sets
+# before it
 ECO_CHAIN_eco1 = eco1
 ECO_CHAIN_eco2 = eco1 eco2
 ECO_CHAIN_eco3 = eco1 eco2 eco3
+ECO_CHAIN_eco4 = eco1 eco2 eco3 eco4
 ECO_PATCHES   = $(foreach set,$(ECO_CHAIN_$(ECO)),$(sort $(wildcard eco/$(set)/*.patch)))
 ECO_RUNS      = $(ECO_DIR)/runs.json
 ECO_SOURCES   = $(shell find rtl model tb designs -type f | sort) $(wildcard tests/cases/*)
