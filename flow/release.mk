@@ -87,8 +87,8 @@ endef
 release_check = $(if $(filter $(1),$(RELEASE_CHECKS)),$(call release_run,$(1),$(2)))
 
 # A failed build stops here, since nothing after it has a database to judge.
-# Release 1.1's tile and top are built first, since the top of release 1.3
-# starts from release 1.1's routed top. The patched tile is then laid out,
+# Release 1.1's tile and top are built first, since the top of the patched
+# release starts from release 1.1's routed top. The patched tile is then laid out,
 # the top is finished with its views, and both levels are checked
 # (flow/eco/eco.mk). Release 1.1's own checks run with make signoff-checks.
 signoff:
