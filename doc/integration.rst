@@ -302,15 +302,15 @@ the top of the checkout.
 
 .. code-block:: text
 
-   python3 build/eco3/src/model/midge_loop_startup.py --out build/eco3/src/tests/cases
+   python3 build/eco4/src/model/midge_loop_startup.py --out build/eco4/src/tests/cases
    verilator --binary --timing -j 1 -Wno-fatal --top-module midge_lane_tb \
-       -Mdir build/loopstart/obj_root build/eco3/src/tb/midge_lane_tb.sv \
-       tests/models/ICGx1_ASAP7_75t_L.v build/eco3/src/rtl/midge_clock_gate.v \
-       build/eco3/src/rtl/midge_interp.v build/eco3/src/rtl/midge_ffe.v \
-       build/eco3/src/rtl/midge_slicer.v build/eco3/src/rtl/midge_ted.v \
-       build/eco3/src/rtl/midge_loop.v build/eco3/src/rtl/midge_eye.v \
-       build/eco3/src/rtl/midge_lms.v build/eco3/src/rtl/midge_lane_regs.v \
-       build/eco3/src/rtl/midge_lane.v
+       -Mdir build/loopstart/obj_root build/eco4/src/tb/midge_lane_tb.sv \
+       tests/models/ICGx1_ASAP7_75t_L.v build/eco4/src/rtl/midge_clock_gate.v \
+       build/eco4/src/rtl/midge_interp.v build/eco4/src/rtl/midge_ffe.v \
+       build/eco4/src/rtl/midge_slicer.v build/eco4/src/rtl/midge_ted.v \
+       build/eco4/src/rtl/midge_loop.v build/eco4/src/rtl/midge_eye.v \
+       build/eco4/src/rtl/midge_lms.v build/eco4/src/rtl/midge_lane_regs.v \
+       build/eco4/src/rtl/midge_lane.v
    build/loopstart/obj_root/Vmidge_lane_tb +test=startup_s4_l6_plus
    build/loopstart/obj_root/Vmidge_lane_tb +test=startup_s4_l6_minus
 
@@ -374,6 +374,12 @@ lock_minus    tile   31                             0         0
 lock_minus    tile   36, 44                         -10 ppm   0
 lock_rewrite  tile   39, core reset while at the    0, then   0 after the second
                      false zero, then 20            -10 ppm   start
+lock_rewrite  tile   32, where the loop leaves the  +10 ppm   0
+                     false zero by itself late in
+                     a window (seed 5EED010A)
+lock_plus     tile   0, where the first LMS steps   0         0
+                     meet the centroid rule at a
+                     moment of 0 (seed 7A000631)
 lock          top    5 + 8L in lane L               0         0 of 200,200
 lock          top    5 + 8L in lane L               +10 ppm   0 of 200,200
 lock          top    35, 37, 5, 13, 61, 36, 38, 39  -10 ppm   0 of 200,200
@@ -410,15 +416,16 @@ with SLICER_LEVEL 24, 25, 28, 32 and 35 in step 4, three and four taps
 (loop analysis, section 5.2). A run counts as locked when no decision is
 wrong in its last 1,000 of 5,000 cycles. At ADC step 4 and tile latency 6
 with SLICER_LEVEL 28 a lane locks from any start phase within 5,000 cycles
-at 0, +10, -10, +100 and -100 ppm, with three or four taps, with the
-grid's seeds. Over the five
-levels 9,520 of 9,600 runs lock. Of the 80 misses, 78 leave 1 to 9 words
-with a wrong decision in the last 1,000 cycles at the detector's own zero,
-62 of them at level 35 and 69 at -100 ppm, and the loop without the eye
-monitor misses 76 of these 78 too; two lock late, the later with its last
-wrong decision at edge 4,754. On three further seeds 9,463 of 9,600 runs
-lock, 1,919 of 1,920 at level 28, and seven lock late, by edge 4,911. Other steps and
-latencies have been run from phase 0 only, at SLICER_LEVEL 28.
+at 0, +10, -10, +100 and -100 ppm, with three or four taps. This held for
+every run on the grid's three seeds, on three further seeds and on six
+seeds that no choice of the loop had seen (9,600 runs in all, last wrong
+decision at edge 2,955 at the latest), and for phase 0 at 0 ppm on 1,600
+seeds. Over the five levels 9,532 of 9,600 runs lock on the grid's seeds.
+Each of the 68 misses leaves 1 to 9 words with a wrong decision in the
+last 1,000 cycles at the detector's own zero, 62 of them at level 35 and
+61 at -100 ppm. No eye monitor jump falls on a lane whose decisions have
+been right for 100 cycles. Other steps and latencies have been run from
+phase 0 only, at SLICER_LEVEL 28.
 
 9 Hand-off views
 ================

@@ -246,7 +246,7 @@ The grid of the specification's loop is run with this command:
 
 .. code-block:: text
 
-   python3 eco/eco1/loop_grid.py --model-dir build/eco3/src/model --order current --jobs 8
+   python3 eco/eco1/loop_grid.py --model-dir build/eco4/src/model --order current --jobs 8
 
 The points locked by each loop are given in the following table, with the
 grid's seeds and with three further seeds (5EED0001, 5EED0002 and
@@ -261,6 +261,10 @@ Release  Loop                                    Grid seeds      New seeds
          counting wide errors
 1.4      Led window, LMS hold and eye monitor    557 of 558      557 of 558
          counting samples near zero
+1.5      Monitor windows closed only with a      557 of 558      557 of 558
+         sample in their last 64 cycles, LMS
+         steps within the integer parts after
+         128 refusals
 =======  ======================================  ==============  ==============
 
 The grid of the led window and LMS hold without the eye monitor is given
@@ -312,10 +316,10 @@ stay listed under loop_stability.
 
 Two settings outside the grid were also run. CODE_LATENCY 0, where pend
 is always 0, locks at neither +100 nor -100 ppm with any of the loops, and
-with either eye monitor it locks 5 of its 6 points at 0 ppm. With
-CODE_STEP 7 to 15 the loop with release 1.4's eye monitor locks 505 of
-837 points, as release 1.3's did, against 506 without a monitor and 289
-for the frozen loop, but at +100 ppm it locks 156 against 227 for the
+at 0 ppm release 1.5's loop locks its 6 points (5 with the monitors of
+releases 1.3 and 1.4). With CODE_STEP 7 to 15 release 1.5's loop locks 504
+of 837 points (505 for releases 1.3 and 1.4, 506 without a monitor, 289
+for the frozen loop), but at +100 ppm it locks 155 against 227 for the
 frozen loop, because steps 8 to 11 with latencies above about 20 lock
 only with the frozen loop.
 
@@ -335,65 +339,55 @@ last 1,000 cycles. The sweep is run with this command:
 
 .. code-block:: text
 
-   python3 eco/eco3/level_sweep.py --model-dir build/eco3/src/model --jobs 8
+   python3 eco/eco4/lock_sweep.py --model-dir build/eco4/src/model --jobs 8
 
 The runs locked of 960 (64 phases, 5 offsets, 3 seeds) are given in the
-following table for the three loops. In brackets are the missed runs that
-leave only 1 to 9 words with a wrong decision in their last 1,000 cycles.
+following table, for the loop of release 1.2, which has no eye monitor,
+and for releases 1.4 and 1.5. In brackets are the missed runs that leave
+only 1 to 9 words with a wrong decision in their last 1,000 cycles.
 
 =====  =====  ===================  ===================  ===================
-Taps   Level  Release 1.2: led     Release 1.3: eye     Release 1.4: eye
-              window, LMS hold     monitor on wide      monitor on samples
-                                   errors               near zero
+Taps   Level  Release 1.2: led     Release 1.4: eye     Release 1.5: window
+              window, LMS hold     monitor on samples   of the last 64
+                                   near zero            cycles, steps after
+                                                        128 refusals
 =====  =====  ===================  ===================  ===================
-3      24     946 (2)              0                    958 (2)
-3      25     935                  505                  959
+3      24     946 (2)              958 (2)              958 (2)
+3      25     935                  959                  960
 3      28     797 (2)              960                  960
-3      32     795                  960                  959
-3      35     723 (28)             932 (28)             931 (29)
-4      24     952 (8)              0                    954 (6)
-4      25     937 (3)              522                  960
+3      32     795                  959                  960
+3      35     723 (28)             931 (29)             931 (29)
+4      24     952 (8)              954 (6)              956 (4)
+4      25     937 (3)              960                  960
 4      28     774 (2)              960                  960
-4      32     784 (8)              952 (8)              952 (8)
-4      35     718 (33)             925 (34)             927 (33)
+4      32     784 (8)              952 (8)              960
+4      35     718 (33)             927 (33)             927 (33)
 =====  =====  ===================  ===================  ===================
 
-Release 1.4 locks 9,520 of the 9,600 runs, release 1.3 6,716 and release
-1.2 8,361. Of release 1.4's 80 misses, 78 leave 1 to 9 wrong words in the
-last 1,000 cycles at the detector's own zero, 69 of them at -100 ppm and
-62 at level 35, where the slicer's outer threshold (70) lies 6 above the
-midpoint of the bench eye's inner and outer levels. Release 1.2's loop,
-which has no eye monitor, misses 76 of these 78 runs too. The other two
-are four-tap runs at level 24 and -10 ppm (phases 28 and 32, seed
-2A3B4C5D) that leave the false zero by themselves without the monitor;
-with it they are moved, lock with other taps and leave 1 and 3 wrong
-words. The last two misses lock late: at level 25 and -10 ppm from phase 41
-(seed 600DF00D) and at level 32 and +10 ppm from phase 41 (seed 2A3B4C5D),
-each with about 200 wrong words after cycle 4,000. In the second, LMS had
-moved the pre-cursor tap to about +0.47 while the loop sat at the false
-zero, and after the jump every LMS step was refused by the centroid rule
-(CENTROID_WINDOW 0), so the eye stayed closed at the detector's own zero
-and the monitor moved the lane away again; its last wrong decision comes
-at edge 4,754. In the locked runs the last wrong decision comes at edge
-3,949 at the latest.
+Release 1.5 locks 9,532 of the 9,600 runs. Each of its 68 misses leaves 1
+to 9 wrong words in the last 1,000 cycles at the detector's own zero, 62
+at level 35 and 6 at level 24, 61 of them at -100 ppm. At level 35 the
+slicer's outer threshold (70) lies 6 above the midpoint of the bench
+eye's inner and outer levels. Release 1.4 misses the same 68 runs. In the
+locked runs the last wrong decision comes at edge 3,915 at the latest.
+No eye monitor jump falls on a lane whose decisions have been right for
+100 edges or more; the longest run of right decisions before a jump is
+54 edges. Release 1.4's monitor, which closed a window once its count had
+reached 32 at any edge of it, made 74 such jumps (at most 324 edges after
+the lane's last wrong decision), and its LMS could refuse every step at a
+tap moment of 0 (specification, section 3.9).
 
-Release 1.3's monitor counted errors wider than half the level, which a
-slicer level off the eye's level gives at the detector's own zero (record
-Eye monitor at slicer levels off the eye), so it moved locked lanes at
-levels 24 and 25. Without a monitor, lanes that start near half a UI from
-the detector's own zero settle at one of the false zeros of section 1 at 0
-and +10 or -10 ppm. At +100 and -100 ppm the drift carries the loop past
-them.
+Without a monitor, lanes that start near half a UI from the detector's
+own zero settle at one of the false zeros of section 1 at 0 and +10 or
+-10 ppm. At +100 and -100 ppm the drift carries the loop past them.
 
-With three seeds not used before (5EED0001, 5EED0002 and 5EED0003),
-release 1.4 locks 9,463 of the 9,600 runs, 1,919 of the 1,920 at SLICER_LEVEL 28.
-Of the 137 misses, 130 leave 1 to 9 wrong words in the last 1,000 cycles
-(103 at level 35, 118 at -100 ppm), and seven lock late, with their last
-wrong decision at edges 4,235 to 4,911: three at level 24 and three at
-level 25, at 0 or +10 ppm, and one at level 28 (+10 ppm, phase 23, seed
-5EED0002). In that run LMS drove both taps to about -7 while the loop sat
-at the false zero, and the lane fell back to it after the monitor's jumps
-at edges 2,113 and 3,137, before it stayed after the third at 4,161.
+At SLICER_LEVEL 28 the sweep was also run on three further seeds
+(5EED0001, 5EED0002 and 5EED0003) and on six seeds that no choice of the
+loop had seen (B00C0001 to B00C0006). Every run locks, 1,920 of 1,920 and
+3,840 of 3,840, with the last wrong decision at edge 2,955 at the latest.
+From phase 0 at 0 ppm with three taps, 1,600 runs on seeds 7A000000 to
+7A00063F lock as well. The figures and the commands are given in the
+record Lanes leaving a false zero, and LMS at moment 0.
 
 The lock figures of this analysis and of the integration notes therefore
 cover start phase 0 over the whole grid at SLICER_LEVEL 28, and every start

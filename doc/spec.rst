@@ -374,10 +374,31 @@ The first moment of the taps is ``M = cp1 - cm1`` for three taps and
 ``M = cp1 + 2*cp2 - cm1`` for four. With ``M`` from the current taps and
 ``M'`` from the candidates' integer parts, the step is applied to every
 adaptive tap when ``|M'| <= CENTROID_WINDOW`` or ``|M'| <= |M|``.
-Otherwise no tap changes and REJECT_COUNT increments, saturating at
-0xFFFF. A centroid left outside the window by a register write can only
-move back. The main tap is fixed, so adaptation and timing cannot drift
-together.
+Otherwise the step is refused and REJECT_COUNT increments, saturating at
+0xFFFF. A refused step changes no tap, except after a long run of
+refusals, as given in the following table.
+
+=====================  ===================================================
+Item                   Rule
+=====================  ===================================================
+Refusals in a row      A 7-bit count of refused steps that stops at 127.
+                       Reset, a tap write and a step applied in full
+                       clear it.
+Step within the        From the 128th refusal in a row on, a refused step
+integer parts          is applied to each adaptive tap whose integer part
+                       it leaves unchanged (``A'[j] >>> 12`` equal to
+                       ``A[j] >>> 12``). The other taps hold.
+=====================  ===================================================
+
+A step within the integer parts changes no tap in use, so ``M`` stays as
+it is. It is needed with CENTROID_WINDOW at 0. There, with ``M = 0``, the
+taps far from their lock values and both gradients of one sign, the
+accumulator nearer its integer boundary crosses first, ``M'`` becomes 1
+or -1, and without it the same step would be refused at every edge while
+the gradients keep their signs. Near the lock values the gradients change
+sign often, and runs of refusals are short. A centroid left outside the
+window by a register write can only move back. The main tap is fixed, so
+adaptation and timing cannot drift together.
 
 A register write to a tap sets ``A[j]`` to the written value with zero
 fraction bits. In a cycle in which any tap is written, no LMS step is
@@ -411,9 +432,11 @@ Sample near zero   ``d`` is +1 and ``err < -(L >> 1)``, or ``d`` is -1 and
                    wider than half the level and points towards zero
 Count              Increments at each edge at which the monitor is enabled
                    and the sample is near zero, and stops at 32
-Closed window      At the last edge of a window, the monitor is enabled and
+Closed window      At the last edge of a window, the monitor is enabled,
                    the count including that edge is 32 or more (a
-                   sixteenth of the window)
+                   sixteenth of the window), and a sample near zero was
+                   counted in the last 64 cycles of the window (its
+                   cycles 448 to 511), that edge included
 Jump               ``jump`` is high for the edge after the second of two
                    closed windows in a row. The window after a jump starts
                    a new pair, so two more closed windows are needed for
@@ -449,7 +472,11 @@ eye is closed by intersymbol interference.
 A closed window alone makes no jump, because a cycle slip also brings
 samples near zero: while the loop pulls in a frequency step, as in the
 bench's lock_rewrite run, a window can close once. A loop held at a false
-zero keeps every window closed.
+zero keeps every window closed. A loop that leaves a false zero by itself
+during a window brings no sample near zero into the window's last 64
+cycles, so the window does not close and the loop is not moved back. On
+the bench channel no jump came more than 54 cycles after a lane's last
+wrong decision (loop analysis, section 5.2).
 
 The monitor adds no register field, pin or pipeline stage. Its jump
 enters the loop filter at edge 9, so the loop latency of section 3.3 is

@@ -115,3 +115,17 @@ midge_lane_eco3,setup_slack_ns,0.013643
 midge_lane_eco3,synth_cells,36680
 midge_lane_eco3,timed_endpoints,11640
 midge_lane_eco3,wire_length_um,144002
+midge_lane_eco4,bench_loop_latency_cycles,11
+midge_lane_eco4,bench_symbols_per_cycle,25
+midge_lane_eco4,cell_area_um2,4853.84
+midge_lane_eco4,core_area_um2,8328.1
+midge_lane_eco4,die_area_um2,8398.08
+midge_lane_eco4,excepted_endpoints,0
+midge_lane_eco4,exceptions,2
+midge_lane_eco4,hold_slack_ns,0.010035
+midge_lane_eco4,period_ns,0.94118
+midge_lane_eco4,power_mw,19.2716
+midge_lane_eco4,setup_slack_ns,0.008325
+midge_lane_eco4,synth_cells,36732
+midge_lane_eco4,timed_endpoints,11672
+midge_lane_eco4,wire_length_um,144002
