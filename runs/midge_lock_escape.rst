@@ -38,7 +38,7 @@ were wrong in the last 1,000 cycles. Releases 1.2 and 1.3 do the same.
 A window is now closed only if one of its samples near zero fell in its
 last 64 cycles (cycles 448 to 511 of the window). A lane that has left a
 false zero brings no sample near zero there, and a lane held at one brings
-about five on average at the least count seen at a false zero (35 a
+about four on average at the least count seen at a false zero (35 a
 window). The rule takes one flip-flop (``midge_eye``, 18 flip-flops).
 
 LMS counts refused steps in a row, up to 127 (seven flip-flops, cleared by

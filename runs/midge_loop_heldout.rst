@@ -291,3 +291,24 @@ CODE_LATENCY 0                 5 of 18         none of 6 at +100 or -100 ppm
 
 The points locked equal release 1.3's (loop analysis, section 5.1). The grid's latest lock is 3,915 cycles
 after release on the grid's seeds and 3,160 on the new ones.
+
+8 Release 1.5
+=============
+
+The same runs on release 1.5's model (build/eco4/src, eye monitor windows
+closed only with a sample near zero in their last 64 cycles, LMS steps
+within the integer parts after 128 refusals in a row), with the commands of
+section 7 on ``--model-dir build/eco4/src/model`` and 8 processes.
+
+=============================  ==============  ======================================
+Run                            Points locked   Misses
+=============================  ==============  ======================================
+Grid, grid's seeds             557 of 558      step 6, latency 26, +100 ppm, one seed
+Grid, new seeds                557 of 558      step 2, latency 31, -100 ppm, one seed
+CODE_STEP 7 to 15              504 of 837      155 of 279 at +100 ppm, 279 of 279 at
+                                               0 ppm, 70 of 279 at -100 ppm
+CODE_LATENCY 0                 6 of 18         none of 6 at +100 or -100 ppm
+=============================  ==============  ======================================
+
+The grid's latest lock is 3,820 cycles after release on the grid's seeds
+and 3,160 on the new ones.

@@ -41,3 +41,5 @@ midge_lane_r13,midge_lane,gds,0.004,0.000,0.010,0.000,0,4802.1,"release 1.3 tile
 midge_r13,midge,gds,0.077,0.000,0.010,0.000,0,3037.2,"release 1.1's routed top finished with the release 1.3 tile's views; top LEF equal to release 1.1's; 167.09 mW (tiles 153.96); sign-off PASS, 31 passed; joined IR VDD 1.394%, VSS 1.119%"
 midge_lane_r14,midge_lane,gds,0.014,0.000,0.010,0.000,0,4837.9,"release 1.4 tile laid out anew from build/eco3/src (eco1, eco2 and eco3 patches); three repair rounds (-5.4, -59.7, -6.8 ps), final -2.2 ps, then one buffer swapped to SLVT by the threshold swap stage (+13.6 ps); 36,692 placed cells, 58.59%; 19.50 mW; LEF equal to release 1.1's; sign-off PASS, 28 passed"
 midge_r14,midge,gds,0.077,0.000,0.010,0.000,0,3037.2,"release 1.1's routed top finished with the release 1.4 tile's views; top LEF equal to release 1.1's; 169.13 mW (tiles 156.00); sign-off PASS, 31 passed; joined IR VDD 1.471%, VSS 1.103%"
+midge_lane_r15,midge_lane,gds,0.008,0.000,0.010,0.000,0,4853.8,"release 1.5 tile laid out anew from build/eco4/src (eco1 to eco4 patches); three repair rounds (-12.4, -51.1, -9.2 ps), final -10.4 ps, then four cells swapped to SLVT by the threshold swap stage (+5.4 ps, +8.3 ps at sign-off); 36,924 placed cells, 58.78%; 19.27 mW; LEF equal to release 1.1's; sign-off PASS, 28 passed"
+midge_r15,midge,gds,0.077,0.000,0.010,0.000,0,3037.2,"release 1.1's routed top finished with the release 1.5 tile's views; top LEF equal to release 1.1's; 167.30 mW (tiles 154.17); sign-off PASS, 31 passed; joined IR VDD 1.419%, VSS 1.120%"

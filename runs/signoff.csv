@@ -59,6 +59,21 @@ midge_eco3,setup_slack_ns,0.076989
 midge_eco3,synth_cells,16916
 midge_eco3,timed_endpoints,20050
 midge_eco3,wire_length_um,173164
+midge_eco4,bench_loop_latency_cycles,13
+midge_eco4,bench_symbols_per_cycle,200
+midge_eco4,cell_area_um2,3037.23
+midge_eco4,core_area_um2,86841.4
+midge_eco4,die_area_um2,90000
+midge_eco4,excepted_endpoints,214
+midge_eco4,exceptions,15
+midge_eco4,hold_slack_ns,0.01001
+midge_eco4,max_delays_ns,0.94
+midge_eco4,period_ns,0.94118
+midge_eco4,power_mw,167.299
+midge_eco4,setup_slack_ns,0.076989
+midge_eco4,synth_cells,16916
+midge_eco4,timed_endpoints,20050
+midge_eco4,wire_length_um,173164
 midge_lane,bench_loop_latency_cycles,11
 midge_lane,bench_symbols_per_cycle,25
 midge_lane,cell_area_um2,4870.06

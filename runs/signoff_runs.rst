@@ -171,3 +171,23 @@ folder (records Release 1.4 tile and Release 1.4 top), each first through
    SIGNOFF PASS midge_eco3: 32 passed; not applicable: antenna, faults
 
 The release runs drew the same mutants and left the same survivors.
+
+Release 1.5
+===========
+
+The tile of release 1.5 and the top with it were signed off in one build
+folder (records Release 1.5 tile and Release 1.5 top), each first through
+``make eco-signoff-checks`` and then with ``signoff run ... --release``
+(tile on CPUs 0 to 2 at 3 threads, top on CPUs 3 to 14 at 12). The tile's
+first run read ERROR on its rebuilt check, because the views of eco4 had
+not been committed; it was run again after ``make eco-views-commit``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL midge_lane_eco4 (not signed off): 27 passed; failed: rebuilt; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS midge_lane_eco4: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS midge_lane_eco4: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS midge_eco4: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS midge_eco4: 32 passed; not applicable: antenna, faults
+
+The release runs drew the same mutants and left the same survivors.

@@ -12,20 +12,22 @@ mean-square-error monitor per lane and registers the lane buses.
 
 ![Routed top (top run 6, release run 3), eight tiles along the south edge](runs/midge_route6.png)
 
-Release 1.4 mends a fault of release 1.3's eye monitor, which moved
-locked lanes out of lock when SLICER_LEVEL was set about a quarter below
-the level of the received eye. The monitor now counts samples near zero,
-which only a sampling phase across the symbol transitions gives, and moves
-a lane after two such windows in a row. The tile is laid out anew from the
-patched RTL, and release 1.1's routed top takes its views. Both levels
-read SIGNOFF PASS in both modes, and every own check passes. The release
-has not been rebuilt by `make signoff` on a fresh clone, so it carries no
-tag. The runs are recorded in `runs/`.
+Release 1.5 mends two faults that left lanes unlocked at the start-up
+order's own SLICER_LEVEL of 28. Release 1.4's eye monitor moved lanes that
+had just left a false zero by themselves back to one, and its LMS could
+refuse every step for thousands of cycles at a tap moment of 0 with
+CENTROID_WINDOW 0. A monitor window now closes only with a sample near
+zero in its last 64 cycles, and from the 128th refusal in a row on LMS
+steps every tap whose integer part the step leaves unchanged. The tile is
+laid out anew from the patched RTL, and release 1.1's routed top takes its
+views. Both levels read SIGNOFF PASS in both modes, and every own check
+passes. The release has not been rebuilt by `make signoff` on a fresh
+clone, so it carries no tag. The runs are recorded in `runs/`.
 
-Release 1.3 (eye monitor and four-tap tiles) was signed off in its build
-and is not tagged either. Release 1.1, the last tagged release, is signed
-off (release run 3). Release 1.2, a functional ECO of the timing loop on
-release 1.1's routed tile, was not released (see below).
+Releases 1.3 and 1.4 were signed off in their builds and are not tagged
+either. Release 1.1, the last tagged release, is signed off (release run
+3). Release 1.2, a functional ECO of the timing loop on release 1.1's
+routed tile, was not released (see below).
 
 ## Releases
 
@@ -35,7 +37,8 @@ release 1.1's routed tile, was not released (see below).
 | 1.1 | 3f13db7 (tag v1.1, build at d01953b, checks at 699a138) | release run 3 | signed off |
 | 1.2 | not released (built at b85064e, checks and ECO at ddd8a1e) | release run 4 | not released: SIGNOFF OPEN on both ECO configurations; its scripts run at 481e78f |
 | 1.3 | a794c04 (build of both levels at db9d0ec and 1ed36f1, top bench at 3d9291e) | sign-off runs of its build (records Release 1.3 tile and Release 1.3 top) | signed off; not rebuilt on a fresh clone, not tagged; superseded by 1.4 |
-| 1.4 | the commit that carries this README (tile laid out from the sources of 5ce6b98 and finished at 4afe62d, top at 178c0cb) | sign-off runs of this build (records Release 1.4 tile and Release 1.4 top) | signed off; not rebuilt on a fresh clone, not tagged |
+| 1.4 | 9455fdb (tile laid out from the sources of 5ce6b98 and finished at 4afe62d, top at 178c0cb) | sign-off runs of its build (records Release 1.4 tile and Release 1.4 top) | signed off; not rebuilt on a fresh clone, not tagged; superseded by 1.5 |
+| 1.5 | the commit that carries this README (tile laid out from the sources of 67cabe1, top finished at ba3102e) | sign-off runs of this build (records Release 1.5 tile and Release 1.5 top) | signed off; not rebuilt on a fresh clone, not tagged |
 
 A release is the commit that carries its README, pending list and run
 records. The build and check commits beside it are those of its release
@@ -82,6 +85,94 @@ taps, fillers, decaps and tie cells left out. The sign-off figure
 1.1, 26,009 in 1.0). The tile is unchanged: its views are byte-equal to
 release 1.0's, and its GDS and SPEF differ only in the dates of their
 headers.
+
+## Release 1.5
+
+Release 1.5 mends two faults of release 1.4 (record Lanes leaving a false
+zero, and LMS at moment 0). Release 1.4's eye monitor closed a window once
+its count of samples near zero had reached 32 at any edge of it, so a lane
+that sat at a false zero early in two windows and then left it by itself
+was moved back at the second window's end. A window now closes only if
+one of its samples near zero fell in its last 64 cycles (specification,
+section 3.10). With CENTROID_WINDOW 0 and a tap moment of 0, LMS refused
+every step while one tap reached an integer boundary before the other and
+the gradients kept their signs, for thousands of cycles. LMS now counts
+refusals in a row, and from the 128th on a refused step is applied to
+every tap whose integer part it leaves unchanged, so the moment stays
+held (specification, section 3.9). The tile gains eight flip-flops. No
+register, field, reset value, pin or pipeline stage is added, and the
+loop stays at 11 cycles at the tile pins and 13 at the top pins.
+
+![Release 1.5 tile: eye monitor, loop filter and LMS hold counter marked in the north-west corner](runs/midge_lane_r15.png)
+
+`eco/eco4` holds the patches of the RTL, the model and the tile's case
+generator, applied after those of `eco/eco1` to `eco/eco3`. `make
+eco-src` applies all four to a copy in build/eco4/src. Two segments are
+added to the copy's tile lock runs: lock_plus from phase 0 at 0 ppm with
+the ADC seed at which the first LMS steps meet the centroid rule, and
+lock_rewrite from phase 32 at +10 ppm with the seed at which the loop
+leaves the false zero late in a window. On release 1.4's RTL and model
+they fail (81 and 1,072 of 25,000 decisions wrong) and every old segment
+passes; with release 1.5 both benches pass. The top bench gains no
+segment: the cases found in the top model passed on release 1.4's RTL in
+the bench, whose packets land at other edges.
+
+`make eco` lays out the copy's tile with the tile's own stages. The routed
+repair left it 10.4 ps short of setup, and the stage after routing
+(`flow/eco/vt_swap.tcl`) swapped four cells of the worst paths to their
+SLVT flavour of the same footprint, which moves no wire (+8.3 ps at
+sign-off). Release 1.1's routed top is then finished with the new tile's
+views, its netlist, placement, clock tree, pins and outline kept.
+
+The tile reads SIGNOFF PASS with signoff/midge_lane_eco4.toml (28 passed)
+and the top with signoff/midge_eco4.toml (31 passed), and `signoff run
+--release` passes on both (tile 29 passed, top 32 passed). The own
+checks pass on both levels: scan shift through 2,868 and 27,005
+flip-flops, flat timing in both modes at SS and FF, floorplan, clocks and
+SLVT, the four-state reset simulation, IR maps and joined IR. `make
+eco-handoff` writes both levels' hand-off views and constraints, and `make
+eco-handoff-check` finds no pin or outline difference. The four-tap test
+and both patched benches pass. A rehearsal of CI at 99fb612 (fresh clone,
+empty HOME, 6 CPUs, beside the top's sign-off run) passed 20 of 20 checks
+in 21 minutes; later commits change the README, the pending list,
+documents and records only.
+
+Release 1.5 against releases 1.4 and 1.1:
+
+| Figure | Release 1.1 | Release 1.4 | Release 1.5 |
+|---|---|---|---|
+| Phase 0, 0 ppm, SLICER_LEVEL 28, three taps, seeds 7A000000 to 7A00063F (1,600 runs) | not run | 1,599 | 1,600 |
+| Start-phase runs at SLICER_LEVEL 28 (phases 0 to 63, five offsets, three and four taps), the grid's seeds (1,920) | not run (release 1.2: 1,571) | 1,920 | 1,920 |
+| Same, seeds 5EED0001 to 5EED0003 (1,920) | not run | 1,919 | 1,920 |
+| Same, seeds B00C0001 to B00C0006, not used before (3,840) | not run | 3,834 | 3,840 |
+| Start-phase runs, SLICER_LEVEL 24, 25, 28, 32 and 35, the grid's seeds (9,600) | not run (release 1.2: 8,361) | 9,520 | 9,532 |
+| Eye monitor jumps on a lane right for 100 cycles or more, same sweep | none (no monitor) | 74 | 0 |
+| Model grid points locked from phase 0 (558, three seeds) | 426 | 557 | 557 |
+| Same grid on three further seeds | 441 | 557 | 557 |
+| Tile flip-flops | 2,828 | 2,860 | 2,868 |
+| Tile cells, synthesis | 37,255 | 36,680 | 36,732 |
+| Tile placed cells (sign-off) | 37,108 | 36,692 | 36,924 |
+| Tile cell area (sign-off) | 4,870.06 um2 | 4,837.91 um2 | 4,853.84 um2 |
+| Tile utilization (sign-off) | 58.98% | 58.59% | 58.78% |
+| Tile setup, SS | +8.9 ps | +13.6 ps | +8.3 ps |
+| Tile hold, FF | +7.9 ps | +10.1 ps | +10.0 ps |
+| Tile worst slew, SS | 253.6 ps | 280.9 ps | 247.0 ps |
+| Tile power at the workload, TT | 18.67 mW | 19.50 mW | 19.27 mW |
+| Whole block power at the workload | 162.47 mW | 169.13 mW | 167.30 mW |
+| Top setup, hold, worst slew | +77.0 ps, +10.0 ps, 289.0 ps | unchanged | unchanged |
+| Top static drop, VDD and VSS | 1.05% (worst rail) | 1.01% and 1.08% | 1.01% and 1.07% |
+
+The model figures come from the models of build/eco3/src (release 1.4)
+and build/eco4/src (release 1.5), as the loop analysis (section 5) and the
+record Lanes leaving a false zero, and LMS at moment 0 give them, and from
+the frozen model (release 1.1). The layout figures of release 1.1 are
+those of release run 3, and those of releases 1.4 and 1.5 come from the
+sign-off runs of their builds (records Release 1.4 tile, Release 1.4 top,
+Release 1.5 tile and Release 1.5 top).
+
+Release 1.4's configurations (signoff/midge_lane_eco3.toml and
+signoff/midge_eco3.toml) and views (views/eco3) stay in the tree, outside
+the build and CI. They run at 9455fdb.
 
 ## Release 1.4
 
@@ -197,8 +288,8 @@ routed tile and was not released: both of its configurations read SIGNOFF
 OPEN, on the tile ECO's bound of nets routed again (4,377 against 3,400)
 and on the top's levels check that reads it (record Timing loop ECO on the
 routed tile; release run 4). Its loop change, the drift-led residual window
-and the 895-cycle LMS hold, is part of releases 1.3 and 1.4 through `eco/eco1`.
-The layouts of releases 1.3 and 1.4 no longer need its routed-tile cut. Those
+and the 895-cycle LMS hold, is part of releases 1.3 to 1.5 through `eco/eco1`.
+The layouts of releases 1.3 to 1.5 no longer need its routed-tile cut. Those
 scripts (`flow/eco/cone_cut.py`, `cut.tcl`, `recover.tcl`,
 `repair_cut.tcl`, `tile_route.tcl`, `dump_db.tcl`, `compare_wires.py`,
 `write_def.tcl` and `reroute_kinds.py`), its configurations
@@ -211,20 +302,21 @@ commit 481e78f with `make signoff`.
 The RTL in `rtl/` is release 1.1's, frozen at commit 5891ec5. Later RTL
 changes are patches in `eco/`, each with its reason from a report, a
 review or a failing test: `eco/eco1` for the loop's lock range (release
-1.2), `eco/eco2` for the four-tap tiles and the eye monitor (release 1.3)
-and `eco/eco3` for the eye monitor's count at slicer levels off the eye
-(release 1.4).
+1.2), `eco/eco2` for the four-tap tiles and the eye monitor (release 1.3),
+`eco/eco3` for the eye monitor's count at slicer levels off the eye
+(release 1.4), and `eco/eco4` for the monitor's windows after a lane
+leaves a false zero and LMS refusals at a tap moment of 0 (release 1.5).
 
 | Level | Outline | Core | Utilization after routing |
 |---|---|---|---|
-| `midge_lane` | 64.8 x 129.6 um | 64.8 x 128.52 um | 58.59% of the core in release 1.4 (58.16% in release 1.3, 58.98% in release 1.1), 58% within 1 point (floorplan check) |
+| `midge_lane` | 64.8 x 129.6 um | 64.8 x 128.52 um | 58.78% of the core in release 1.5 (58.59% in release 1.4, 58.98% in release 1.1), 58% within 1 point (floorplan check) |
 | `midge` | 600 x 150 um | 595.62 x 145.8 um | not a target |
 
 ## Targets and results
 
 The table compares the specification's targets with the figures of
-release 1.4, from the sign-off and own checks of its tile (record Release
-1.4 tile) and of its top (record Release 1.4 top), made in this build
+release 1.5, from the sign-off and own checks of its tile (record Release
+1.5 tile) and of its top (record Release 1.5 top), made in this build
 folder with `make eco-signoff-checks`, and from the model (loop analysis,
 section 5).
 
@@ -234,28 +326,28 @@ section 5).
 | Top throughput | 200 symbols per cycle | 200.00 | top bench `+test=workload` |
 | Timing loop, tile pins | at most 13 cycles | 11 | tile bench `+test=latency` |
 | Timing loop, top pins | at most 17 cycles | 13 | top bench `+test=latency` |
-| Lock from any start phase | every lane within 5,000 cycles at 0, +-10 and +-100 ppm | start-up order's SLICER_LEVEL 28: 1,920 of 1,920 model runs (phases 0 to 63, the grid's three seeds, three and four taps, step 4, latency 6), 1,919 on three further seeds; SLICER_LEVEL 24, 25, 28, 32 and 35: 9,520 of 9,600 (further seeds 9,463), not met in full (loop_stability); bench segments at phases across the UI and at level 24 pass | loop analysis, section 5.2; record Eye monitor at slicer levels off the eye |
+| Lock from any start phase | every lane within 5,000 cycles at 0, +-10 and +-100 ppm | start-up order's SLICER_LEVEL 28: every model run (phases 0 to 63, three and four taps, step 4, latency 6): 1,920 on the grid's seeds, 1,920 on three further seeds, 3,840 on six seeds not used before, and 1,600 of 1,600 from phase 0 at 0 ppm; SLICER_LEVEL 24, 25, 28, 32 and 35: 9,532 of 9,600, not met in full (loop_stability); bench segments at phases across the UI, at level 24, at the LMS stall and at a late escape pass | loop analysis, section 5.2; record Lanes leaving a false zero, and LMS at moment 0 |
 | Lock over the grid from phase 0 | every point (loop_stability) | 557 of 558 points | loop analysis, section 5.1 |
-| Coverage, lines and branches | at least 90% | tile 99.2% and 98.7%, top 100% and 99.3% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | tile 28/30, 20/20; top 30/30, 19/20 | sign-off mutants |
-| Tile cells | ceiling 56,000 | 36,680 (synthesis), 36,692 placed | sign-off size |
+| Coverage, lines and branches | at least 90% | tile 99.2% and 98.7%, top 100% and 99.4% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | tile 29/30, 20/20; top 29/30, 19/20 | sign-off mutants |
+| Tile cells | ceiling 56,000 | 36,732 (synthesis), 36,924 placed | sign-off size |
 | Top cells of its own | ceiling 24,000 (synthesis) | 16,916 (synthesis), 20,829 placed | sign-off size, cell census of release 1.1 |
-| Tile setup and hold, SS and FF | 0 ps | setup +13.6 ps, hold +10.1 ps | sign-off slack |
+| Tile setup and hold, SS and FF | 0 ps | setup +8.3 ps, hold +10.0 ps | sign-off slack |
 | Top setup and hold, SS and FF | 0 ps | setup +77.0 ps, hold +10.0 ps | sign-off slack |
-| Slew at SS | 320 ps | tile 280.9 ps, top 289.0 ps | sign-off electrical |
+| Slew at SS | 320 ps | tile 247.0 ps, top 289.0 ps | sign-off electrical |
 | Top clock pin slew at TT, port skew | 60 ps, 47 ps | 45.3 ps, 30.6 ps | sign-off clocks |
-| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup +13.7 ps, hold +6.4 ps at FF; shift passes | tests/flat_timing/run.sh top |
-| Tile utilization | 58% within 1 point | 58.59% of the core | floorplan check |
-| SLVT share | at most 25% of cells | tile 13.5%, top 11.9% | tests/check_clocks.tcl |
-| Clock insertion, tile | at most 350 ps | 226.5 to 261.3 ps at SS | tests/check_clocks.tcl |
-| Clock insertion, top pin to every register | at most 595 ps | 356.4 to 473.9 ps at SS, tile registers included | tests/check_clocks.tcl |
+| Flat timing of the whole block | 0 ps in both modes at SS and FF | func SS setup +8.3 ps, hold +6.9 ps at FF; shift passes | tests/flat_timing/run.sh top |
+| Tile utilization | 58% within 1 point | 58.78% of the core | floorplan check |
+| SLVT share | at most 25% of cells | tile 10.8%, top 11.9% | tests/check_clocks.tcl |
+| Clock insertion, tile | at most 350 ps | 233.5 to 266.9 ps at SS | tests/check_clocks.tcl |
+| Clock insertion, top pin to every register | at most 595 ps | 356.3 to 473.9 ps at SS, tile registers included | tests/check_clocks.tcl |
 | Channels between tiles | at most 10 um | 4.32 um | floorplan check, top run 2 |
-| Static IR drop at peak, tile | 0.6% | 0.36% (sign-off ir) | sign-off ir |
-| Static IR drop at peak, top | 1.8% | VDD 1.01%, VSS 1.08% (sign-off ir, 54 bump points a rail) | sign-off ir |
-| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.44%, VSS 0.39%; top VDD 1.27%, VSS 1.35% | tests/ir/ir_map.py |
-| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.47% in lane 7, VSS 1.10% in lane 2 | make joined-ir |
-| Peak power | none | 169.1 mW (tile 19.5 mW, top's own 13.1 mW) | sign-off power |
-| Scan chains | at most 1,000 flops | tile 4 chains, 2,860 flops; top 37 chains, 26,941 flops traced | tests/scan/run.sh |
+| Static IR drop at peak, tile | 0.6% | 0.35% (sign-off ir) | sign-off ir |
+| Static IR drop at peak, top | 1.8% | VDD 1.01%, VSS 1.07% (sign-off ir, 54 bump points a rail) | sign-off ir |
+| Static IR drop at 1.25 x peak, each level | tile 0.75%, top 2.25% | tile VDD 0.43%, VSS 0.39%; top VDD 1.26%, VSS 1.34% | tests/ir/ir_map.py |
+| Joined-grid IR (design review C2) | 3% at 1.25 x peak | VDD 1.42% in lane 7, VSS 1.12% in lane 2 | make joined-ir |
+| Peak power | none | 167.3 mW (tile 19.3 mW, top's own 13.1 mW) | sign-off power |
+| Scan chains | at most 1,000 flops | tile 4 chains, 2,868 flops; top 37 chains, 27,005 flops traced | tests/scan/run.sh |
 
 ## Building and testing
 
@@ -263,8 +355,8 @@ The test command is `make ci` (CI runs it through `.ci/run`). It runs:
 
 - the lock, design, bench, mutant and coverage checks of the sign-off
   command at both levels, on release 1.1's sources;
-- `make eco-src ECO=eco3` and the lock, design and bench checks of release
-  1.4's patched copy at both levels, with the tile's mutants;
+- `make eco-src ECO=eco4` and the lock, design and bench checks of release
+  1.5's patched copy at both levels, with the tile's mutants;
 - the four-tap top test (`tests/taps4/run.sh`);
 - the tile flow through global placement, with its constraint, supply and
   chain checks, and the sign-off command's early run on it;
@@ -282,15 +374,15 @@ capacitance misses remain, repaired on the extracted wires and routed again
 in the same session, where the router reroutes only the changed nets.
 
 `make signoff` builds release 1.1's tile and routed top, lays out release
-1.4's tile from the patched copy, finishes release 1.1's routed top with
+1.5's tile from the patched copy, finishes release 1.1's routed top with
 its views (`make eco`, flow/eco/eco.mk), runs the sign-off command on the
-tile and then on the top with signoff/midge_lane_eco3.toml and
-signoff/midge_eco3.toml, runs the project's own checks on both
+tile and then on the top with signoff/midge_lane_eco4.toml and
+signoff/midge_eco4.toml, runs the project's own checks on both
 (`make eco-signoff-checks`), and fails unless every check passes and both
 levels read SIGNOFF PASS. `make signoff-checks` runs the same checks on
 release 1.1's levels. The stage hashes take the command line's settings,
 so a build folder is continued with the settings that it was started with
-(`ECO=...` included, where it was given; release 1.4's build gave none). `make
+(`ECO=...` included, where it was given; release 1.5's build gave none). `make
 handoff` collects each level's GDS, LEF, netlist, Liberty at SS, TT and FF,
 SPEF (one extraction serves every corner) and both modes' constraints at
 each corner into build/handoff. `flow/common/handoff_sdc.tcl` writes those
@@ -341,14 +433,14 @@ Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 | `tb/` | Tile and top benches |
 | `tests/` | Bench cases (generated), own checks, CI script |
 | `flow/` | Constraints by mode and flow scripts of both levels |
-| `eco/` | Patches applied to a copy of the sources: `eco1` (release 1.2's loop change, with its model grid and cause scripts), `eco2` (release 1.3) and `eco3` (release 1.4, with its level and start-phase sweep); the flow of the patched copy is `flow/eco/eco.mk` |
+| `eco/` | Patches applied to a copy of the sources: `eco1` (release 1.2's loop change, with its model grid and cause scripts), `eco2` (release 1.3), `eco3` (release 1.4, with its level and start-phase sweep) and `eco4` (release 1.5, with its sweep of lock and eye monitor jumps); the flow of the patched copy is `flow/eco/eco.mk` |
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `doc/` | Specification, interface, verification, loop analysis, design review |
 | `runs/` | Runs table, run records, layout pictures and IR maps |
 
 ## Open items
 
-Release 1.4's levels read SIGNOFF PASS. Its one open item of the project's
+Release 1.5's levels read SIGNOFF PASS. Its one open item of the project's
 own stands in `signoff/pending` with its figures.
 
 - `loop_stability`: the model grid from phase 0 locks 557 of 558 points
@@ -356,47 +448,49 @@ own stands in `signoff/pending` with its figures.
   seeds (441, 544). Step 6 at latency 26 at +100 ppm misses with one of the
   grid's seeds, and step 2 at latency 31 at -100 ppm with one of the
   further seeds. At step 4 and latency 6 the start-up order from every
-  start phase, at 0, +-10 and +-100 ppm, three seeds, three and four taps,
-  locks every run with SLICER_LEVEL 28 and 9,520 of 9,600 runs over
-  SLICER_LEVEL 24, 25, 28, 32 and 35. Of the 80 misses, 78 leave 1 to 9
+  start phase, at 0, +-10 and +-100 ppm, three and four taps, locks every
+  run with SLICER_LEVEL 28 on the grid's seeds, three further seeds and six
+  seeds not used before, and 9,532 of 9,600 runs over SLICER_LEVEL 24, 25,
+  28, 32 and 35 on the grid's seeds. Each of the 68 misses leaves 1 to 9
   words with a wrong decision in the last 1,000 cycles at the detector's
-  own zero (62 at level 35, 69 at -100 ppm; 76 of them also with release
-  1.2's loop, which has no eye monitor), and two lock late, the later with
-  its last wrong decision at edge 4,754. On three further seeds the sweep
-  locks 9,463 of 9,600 runs and 1,919 of 1,920 at level 28: 130 misses
-  leave 1 to 9 wrong words, and seven lock late, by edge 4,911, after LMS
-  drove the taps far at the false zero and the lane fell back to it after
-  a jump (loop analysis, section 5.2). Five fixes were run: the
-  sign-side interpolator, the drift-led window, the LMS hold, the eye
-  monitor and its count of samples near zero.
+  own zero (62 at level 35, 61 at -100 ppm), as with release 1.4 (loop
+  analysis, section 5.2). Six fixes were run: the sign-side interpolator,
+  the drift-led window, the LMS hold, the eye monitor, its count of samples
+  near zero, and the monitor's last 64 cycles with LMS steps within the
+  integer parts after 128 refusals.
 
-Known weaknesses of release 1.4:
+Known weaknesses of release 1.5:
 
 - At SLICER_LEVEL 35 and at -100 ppm a locked lane makes single wrong
   decisions now and then (1 to 9 words in 1,000 cycles), with or without
   the eye monitor: at level 35 the outer threshold lies 6 above the
   midpoint of the bench eye's levels. The lock figures judge such a run
-  as missed.
-- LMS can hold its taps through the centroid rule after the eye monitor
-  has moved a lane from a false zero: with CENTROID_WINDOW 0, a moment of
-  0 and a pre-cursor tap at about +0.47, every step was refused, the eye
-  stayed closed and the monitor moved the lane away again (one run at
-  level 32 and +10 ppm, last wrong decision at edge 4,754; loop analysis,
-  section 5.2). Clearing the taps at a jump was tried for release 1.3 and
-  lost more runs.
+  as missed. Over 32,000 cycles of the top's base run (eight lanes at +5
+  to +70 ppm) on 72 ADC seeds, two lanes of 576 made a wrong decision after
+  cycle 2,000 (three words in all).
+- The bench's lock_rewrite pull-in (CODE_STEP 2, CODE_LATENCY 16, KP 9
+  and KI 20 written in traffic as the offset turns from +100 to -100 ppm)
+  locks within its 6,000 cycles with the bench's ADC seed, but in the
+  model it misses with 14 of 42 other seeds (20 with release 1.4's loop).
+- LMS refusals are lifted only from the 128th in a row, and a refused step
+  moves no tap's integer part, so taps far from their lock values can take
+  longer to reach them than without the centroid rule. The rule was not
+  run with CENTROID_WINDOW above 0.
 - The start phases and slicer levels were run at ADC step 4 and tile
-  latency 6 only. Other steps and latencies were run from phase 0 at
-  SLICER_LEVEL 28.
+  latency 6 only, and levels other than 28 with the grid's seeds only.
+  Other steps and latencies were run from phase 0 at SLICER_LEVEL 28.
 - The eye monitor counts only while LMS runs. A lane run with CTRL = 3
   (LMS off) at a false zero is not moved.
+- The top bench has no segment that fails on release 1.4: cases of the top
+  model passed on release 1.4's RTL in the bench, because the bench's
+  packets land at other edges. Both faults are covered by tile segments.
 - Against the lock edges of the integration notes as released with
   release 1.1, three of the ten start-up points lock later, by 38, 191 and
   2 cycles (step 1 and step 5 at latency 16 at -100 ppm, step 6 at latency
   8 at +100 ppm), and two earlier. The change came with release 1.2's
-  window; the eye monitor moves none of them, and release 1.4 locks them
-  at release 1.3's edges.
+  window; release 1.5 locks them at release 1.3's edges.
 - A top synthesized from the patched RTL stops at `hierarchy -check`,
-  since the tile's Liberty view declares no NUM_TAPS. Release 1.4 keeps
+  since the tile's Liberty view declares no NUM_TAPS. Release 1.5 keeps
   release 1.1's three-tap top netlist, so its flow is not affected, and
   four taps are checked in RTL simulation only (`tests/taps4/run.sh`),
   whose datapath run holds the loop (record Four-tap top).
@@ -405,19 +499,20 @@ Known weaknesses of release 1.4:
   the model with the writes landing 40 and 120 edges late. The start-phase
   and slicer-level segments of the top have no trace comparison, as only
   the bench knows where its packets land.
-- One mutant survives in the top's control draw (lane 7's eye monitor
-  count reset to 8) and one in the tile's (the stored count's bit 2
-  inverted); neither can change an output (records Release 1.4 top and
-  Eye monitor at slicer levels off the eye). The tile's slicer mutant of
-  earlier releases survives in the tile's draw.
-- The tile's last setup miss after routing (-2.2 ps) was cleared by a
-  threshold swap of one buffer, not by the routed repair. Tile power at
-  the workload rises by 0.83 mW against release 1.1 (19.50 mW), and the
-  block's by 6.7 mW (169.13 mW).
+- One mutant survives in the tile's draw (the eye monitor's stored count's
+  bit 2 inverted), which cannot change an output (record Eye monitor at
+  slicer levels off the eye). Two survive in the top's draws (lane 0's
+  flag of the window's last 64 cycles set at reset, and lane 7's eye
+  monitor count reset to 8); neither can change an output (record Release
+  1.5 top).
+- The tile's last setup miss after routing (-10.4 ps) was cleared by a
+  threshold swap of four cells, not by the routed repair. Tile power at
+  the workload rises by 0.60 mW against release 1.1 (19.27 mW), and the
+  block's by 4.8 mW (167.30 mW).
 - Outside the grid, CODE_LATENCY 0 locks at neither +100 nor -100 ppm,
-  and CODE_STEP 7 to 15 locks 505 of 837 points (289 in release 1.1) but
-  156 of 279 at +100 ppm (227 in release 1.1), on release 1.4's model as
-  on release 1.3's (loop analysis, section 5.1).
+  and CODE_STEP 7 to 15 locks 504 of 837 points (289 in release 1.1) but
+  155 of 279 at +100 ppm (227 in release 1.1), on release 1.5's model
+  (loop analysis, section 5.1).
 
 Release 1.2's configurations (signoff/midge_lane_eco1.toml and
 signoff/midge_eco1.toml) are no longer built. Their verdicts, SIGNOFF OPEN
