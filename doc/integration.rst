@@ -418,7 +418,7 @@ wrong in its last 1,000 of 5,000 cycles. At ADC step 4 and tile latency 6
 with SLICER_LEVEL 28 a lane locks from any start phase within 5,000 cycles
 at 0, +10, -10, +100 and -100 ppm, with three or four taps. This held for
 every run on the grid's three seeds, on three further seeds and on six
-seeds that no choice of the loop had seen (9,600 runs in all, last wrong
+seeds that no choice of the loop had seen (7,680 runs in all, last wrong
 decision at edge 2,955 at the latest), and for phase 0 at 0 ppm on 1,600
 seeds. Over the five levels 9,532 of 9,600 runs lock on the grid's seeds.
 Each of the 68 misses leaves 1 to 9 words with a wrong decision in the

@@ -434,9 +434,9 @@ Count              Increments at each edge at which the monitor is enabled
                    and the sample is near zero, and stops at 32
 Closed window      At the last edge of a window, the monitor is enabled,
                    the count including that edge is 32 or more (a
-                   sixteenth of the window), and a sample near zero was
-                   counted in the last 64 cycles of the window (its
-                   cycles 448 to 511), that edge included
+                   sixteenth of the window), and the monitor was enabled
+                   at a sample near zero in the last 64 cycles of the
+                   window (its cycles 448 to 511), that edge included
 Jump               ``jump`` is high for the edge after the second of two
                    closed windows in a row. The window after a jump starts
                    a new pair, so two more closed windows are needed for
