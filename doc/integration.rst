@@ -423,8 +423,10 @@ decision at edge 2,955 at the latest), and for phase 0 at 0 ppm on 1,600
 seeds. Over the five levels 9,532 of 9,600 runs lock on the grid's seeds.
 Each of the 68 misses leaves 1 to 9 words with a wrong decision in the
 last 1,000 cycles at the detector's own zero, 62 of them at level 35 and
-61 at -100 ppm. No eye monitor jump falls on a lane whose decisions have
-been right for 100 cycles. Other steps and latencies have been run from
+61 at -100 ppm. On those seeds no eye monitor jump falls on a lane whose
+decisions have been right for 100 cycles, and on nine further seeds two of
+28,800 runs were moved after 109 and 265 such cycles and locked later
+(loop analysis, section 5.2). Other steps and latencies have been run from
 phase 0 only, at SLICER_LEVEL 28.
 
 9 Hand-off views

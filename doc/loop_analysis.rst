@@ -381,13 +381,23 @@ Without a monitor, lanes that start near half a UI from the detector's
 own zero settle at one of the false zeros of section 1 at 0 and +10 or
 -10 ppm. At +100 and -100 ppm the drift carries the loop past them.
 
-At SLICER_LEVEL 28 the sweep was also run on three further seeds
-(5EED0001, 5EED0002 and 5EED0003) and on six seeds that no choice of the
-loop had seen (B00C0001 to B00C0006). Every run locks, 1,920 of 1,920 and
+The sweep was also run on three further seeds (5EED0001, 5EED0002 and
+5EED0003) and on six seeds that no choice of the loop had seen (B00C0001
+to B00C0006). At SLICER_LEVEL 28 every run locks, 1,920 of 1,920 and
 3,840 of 3,840, with the last wrong decision at edge 2,955 at the latest.
 From phase 0 at 0 ppm with three taps, 1,600 runs on seeds 7A000000 to
-7A00063F lock as well. The figures and the commands are given in the
-record Lanes leaving a false zero, and LMS at moment 0.
+7A00063F lock as well. Over the five levels the further seeds lock 9,466
+of 9,600 runs and the six seeds 19,001 of 19,200. Their misses leave 1 to
+9 wrong words at the detector's own zero, except three runs at level 24
+and +10 ppm on the further seeds, which lock late (last wrong decisions at
+edges 4,462 and 4,911). On the further seeds no jump falls on a lane right
+for 100 cycles. On the six seeds two runs at level 32 were moved after 265
+and 109 cycles of right decisions, and both locked by edge 3,184. In
+each, LMS had held the taps at 0 or -1 through refusals while the loop sat
+at the false zero, and the eye of those taps, not yet open, gave one
+sample near zero in the window's last 64 cycles. The figures and the
+commands are given in the record Lanes leaving a false zero, and LMS at
+moment 0.
 
 The lock figures of this analysis and of the integration notes therefore
 cover start phase 0 over the whole grid at SLICER_LEVEL 28, and every start

@@ -474,9 +474,10 @@ samples near zero: while the loop pulls in a frequency step, as in the
 bench's lock_rewrite run, a window can close once. A loop held at a false
 zero keeps every window closed. A loop that leaves a false zero by itself
 during a window brings no sample near zero into the window's last 64
-cycles, so the window does not close and the loop is not moved back. On
-the bench channel no jump came more than 54 cycles after a lane's last
-wrong decision (loop analysis, section 5.2).
+cycles, so the window does not close and the loop is not moved back. A
+lane whose taps are still far from their lock values can bring one there
+with its decisions right, since its eye is not yet open (loop analysis,
+section 5.2).
 
 The monitor adds no register field, pin or pipeline stage. Its jump
 enters the loop filter at edge 9, so the loop latency of section 3.3 is

@@ -155,6 +155,34 @@ Grid from phase 0, the grid's seeds                      557 of 558      557 of 
 Grid, seeds 5EED0001 to 5EED0003                         557 of 558      557 of 558
 =======================================================  ==============  ==============
 
+The sweep over the five levels was run last on the further and the six
+new seeds as well, after the documents' first figures (``--seeds
+5EED0001,5EED0002,5EED0003`` and ``--seeds B00C0001,...,B00C0006`` on 14
+processes):
+
+=======================================================  ==============
+Sweep on release 1.5, levels 24, 25, 28, 32 and 35       Result
+=======================================================  ==============
+Seeds 5EED0001 to 5EED0003: runs locked                  9,466 of 9,600
+Same: jumps on a lane right for 100 edges or more        0 (longest 58)
+Seeds B00C0001 to B00C0006: runs locked                  19,001 of
+                                                         19,200
+Same: jumps on a lane right for 100 edges or more        2 (265 and 109)
+=======================================================  ==============
+
+On the further seeds 131 misses leave 1 to 9 wrong words and three runs
+at level 24 and +10 ppm lock late (last wrong decisions at edges 4,462 and
+4,911). On the six seeds every miss leaves 1 to 9 words (165 at level 35,
+176 at -100 ppm). The two jumps on right lanes are at level 32 (phase 34,
++10 ppm, B00C0006, three taps, and phase 44, -10 ppm, B00C0005, four
+taps), both at edge 2,113. The lanes made their last wrong decisions at
+edges 1,848 and 2,004 with their taps still at -1 and -1, and at 0 moving
+to -1, held there by refusals, and one sample near zero from that eye
+fell in the window's last 64 cycles (edges 2,065 and 2,062). Both lanes
+locked by edge 3,184. The issue's rule
+of no jump on a lane right for 100 cycles is therefore met on the grid's
+and the further seeds and missed in 2 of 19,200 runs on the new ones.
+
 Release 1.5's 68 misses over the five levels each leave 1 to 9 words with
 a wrong decision in the last 1,000 cycles at the detector's own zero: 62
 at level 35 and 6 at level 24, 61 of them at -100 ppm. Release 1.4 misses

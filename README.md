@@ -147,6 +147,7 @@ Release 1.5 against releases 1.4 and 1.1:
 | Same, seeds B00C0001 to B00C0006, not used before (3,840) | not run | 3,834 | 3,840 |
 | Start-phase runs, SLICER_LEVEL 24, 25, 28, 32 and 35, the grid's seeds (9,600) | not run (release 1.2: 8,361) | 9,520 | 9,532 |
 | Eye monitor jumps on a lane right for 100 cycles or more, same sweep | none (no monitor) | 74 | 0 |
+| Same sweep on seeds 5EED0001 to 5EED0003 (9,600 runs) and B00C0001 to B00C0006 (19,200) | not run | not run | 9,466 and 19,001 locked; jumps on right lanes 0 and 2 |
 | Model grid points locked from phase 0 (558, three seeds) | 426 | 557 | 557 |
 | Same grid on three further seeds | 441 | 557 | 557 |
 | Tile flip-flops | 2,828 | 2,860 | 2,868 |
@@ -460,6 +461,13 @@ own stands in `signoff/pending` with its figures.
   integer parts after 128 refusals.
 
 Known weaknesses of release 1.5:
+
+- The eye monitor can still move a lane whose decisions are right when
+  its taps are far from their lock values: on six seeds not used before,
+  two of 19,200 runs over SLICER_LEVEL 24 to 35 (both at level 32) were
+  moved after 265 and 109 cycles of right decisions, with the taps held
+  at -1 or 0 by LMS refusals, and locked by edge 3,184. On the grid's and
+  three further seeds no such jump came (loop analysis, section 5.2).
 
 - At SLICER_LEVEL 35 and at -100 ppm a locked lane makes single wrong
   decisions now and then (1 to 9 words in 1,000 cycles), with or without
